@@ -1,0 +1,514 @@
+Pincer-CPR specification
+========================
+
+Pincer-CPR recovers the carrier frequency and phase of one 16QAM subcarrier
+of one polarization in a heterodyne coherent receiver. Each cycle of the
+1.0625 GHz core clock it takes a block of sixteen 8-bit real IF samples at
+four samples per symbol, forms the analytic signal at the four symbol
+instants, mixes it to baseband with an NCO, picks the best of ``PHASES`` test
+phases for every symbol over a centered window of 128 symbols, and returns
+the four symbols derotated by the unwrapped phase. The unwrapped phase also
+steers the NCO frequency through a proportional-integral loop filter. An
+AHB-Lite slave on the 400 MHz fabric clock holds the loop settings and
+reports the frequency word and a cycle-slip count. The quadrant ambiguity is
+resolved downstream.
+
+The block is one flat level, ``pincer_cpr``, built in ASAP7. Ports and
+registers are in the interface description (Pincer-CPR interface). This
+document gives the function bit for bit, the pipeline, the clocking and
+resets, and the floorplan. The reference model in ``model/`` follows it
+block by block, and where the two disagree this document is right.
+
+Parameters
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Value
+     - Meaning
+   * - ``PHASES`` (P)
+     - 16 (legal 12 to 20)
+     - test phases across a quarter turn
+   * - step
+     - 1/(4P) turn
+     - angle between neighbouring test phases
+   * - ``SCAN_CHAINS``
+     - 8
+     - chains 0 to 6 on ``clk``, chain 7 on ``hclk``
+
+Blocks and acceptance
+---------------------
+
+A block is sixteen samples, ``x[16b]`` to ``x[16b+15]``, sample ``i`` in
+``in_sample[8i+7:8i]``, two's complement. The symbol instants of block ``b``
+are samples ``16b``, ``16b+4``, ``16b+8`` and ``16b+12``, symbols ``4b`` to
+``4b+3``.
+
+The input register captures ``in_valid`` and ``in_sample`` every cycle. A
+block is accepted in each cycle in which the captured valid is high and the
+core is out of its internal reset. Accepted blocks are numbered ``b = 0, 1,
+2, ...`` from the first one after the internal reset ends. The whole
+datapath, pipeline registers and memories included, advances only at an
+accepted block, so a gap in ``in_valid`` stalls every stage and the output
+depends only on the sequence of accepted blocks and the configuration. The
+last blocks leave the pipeline only when later blocks arrive: block ``c``
+appears at the outputs in the cycle after block ``c+32`` is accepted.
+
+Samples before block 0 read as zero.
+
+Function
+--------
+
+All arithmetic is in two's complement. ``rnd(v, k)`` is ``floor((v +
+2^(k-1)) / 2^k)``, an arithmetic shift right by ``k`` with rounding half up,
+and ``sat(v, n)`` clamps ``v`` to ``[-2^(n-1), 2^(n-1)-1]``.
+
+Hilbert filter
+~~~~~~~~~~~~~~
+
+At each symbol instant ``m`` the analytic signal is::
+
+    I_h[m] = 256 * x[m]
+    Q_h[m] = sum over j = 1..8 of c_j * (x[m-(2j-1)] - x[m+(2j-1)])
+
+with the 31-tap antisymmetric coefficients below, which are
+``round(256 * 2/(pi n) * (0.54 + 0.46 cos(pi n / 16)))`` for ``n = 2j-1``.
+``I_h`` fits 16 bits and ``Q_h`` 18 bits (at most 68,340 in magnitude). The
+filter needs samples of the block before and the block after, so the block
+after is the one block of look-ahead.
+
+.. list-table::
+   :header-rows: 1
+
+   * - j
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - c_j
+     - 162
+     - 50
+     - 26
+     - 15
+     - 8
+     - 4
+     - 2
+     - 1
+
+NCO and mixer
+~~~~~~~~~~~~~
+
+The frequency word ``F`` is 24 bits and counts a full turn as ``2^24``; it is
+the phase advance per symbol. The accumulator ``A`` is 24 bits, starts at 0
+after reset, and advances by ``4F`` (modulo ``2^24``) at each accepted block.
+Symbol ``k`` of block ``b`` has the phase ``phi = A(b) + k F(b)`` modulo
+``2^24``, where ``A(b)`` and ``F(b)`` are the values used for that block. The
+table index is ``p = phi[23:16]`` (truncated), and::
+
+    T_sin(p) = round(127 sin(2 pi p / 256))
+    T_cos(p) = round(127 cos(2 pi p / 256))
+
+where ``round`` is to the nearest integer (no value lies on a half). The first
+quarter, ``T_sin(0..64)``, is::
+
+    0 3 6 9 12 16 19 22 25 28 31 34 37 40 43 46 49 51 54 57 60 63 65 68
+    71 73 76 78 81 83 85 88 90 92 94 96 98 100 102 104 106 107 109 111 112
+    113 115 116 117 118 120 121 122 122 123 124 125 125 126 126 126 127 127
+    127 127
+
+and the rest follows by symmetry. The mixer multiplies by ``exp(-j phi)``
+and gives the 11-bit baseband symbol ``z``::
+
+    z_I = sat(rnd(I_h T_cos(p) + Q_h T_sin(p), 12), 11)
+    z_Q = sat(rnd(Q_h T_cos(p) - I_h T_sin(p), 12), 11)
+
+The Hilbert filter's worst-case gain is about 2.1, so full-scale inputs
+saturate here rather than wrap. The test-phase lanes take the 8-bit symbol
+``s = z >>> 3`` (the top 8 bits of each component); the symbol delay keeps
+the 11-bit ``z``.
+
+An input symbol on the 16QAM grid with levels ±16 and ±48 at the IF comes out
+at about the same levels in ``s``.
+
+Test-phase lanes
+~~~~~~~~~~~~~~~~
+
+Lane ``p`` (0 to P-1) rotates each symbol by ``-p`` steps, with the 10-bit
+constants::
+
+    C(a) = round(256 cos(2 pi a / (4P)))
+    S(a) = round(256 sin(2 pi a / (4P)))
+    y_I = rnd(s_I C(p) + s_Q S(p), 8)
+    y_Q = rnd(s_Q C(p) - s_I S(p), 8)
+
+Lane 0 has no rotation (``y = s``). Each component is sliced to the nearest
+level of {-48, -16, 16, 48}, with boundaries at -32, 0 and 32 (a value on a
+boundary is equally far from both levels, so the choice does not change the
+distance). The distance is ``d = min(255, |y_I - l_I| + |y_Q - l_Q|)``,
+8 bits unsigned.
+
+Window sums
+~~~~~~~~~~~
+
+Each lane keeps a running sum per symbol, 15 bits unsigned. The window of
+symbol ``n`` covers symbols ``n-63`` to ``n+64``, so for block ``c``::
+
+    W_p(4c+k) = W_p(4c+k-1) + d_p(4(c+16)+k) - d_p(4(c-16)+k)
+
+A distance of a block before block 0 counts as zero, and every sum starts at
+zero. The first windows are therefore partial but still centered on their own
+block. A sum never exceeds 128 x 255 = 32,640.
+
+Minimum search
+~~~~~~~~~~~~~~
+
+For each symbol ``n = 4c+k`` the decision ``idx(n)`` is the lane with the
+smallest ``W_p(n)``, ties to the lower lane. Decisions for blocks before
+block 0 are ignored by everything that follows.
+
+Phase unwrap and slips
+~~~~~~~~~~~~~~~~~~~~~~
+
+The unwrapped phase ``theta(n)`` counts steps modulo ``4P`` (a full turn).
+For each decision::
+
+    step(n)  = wrap(idx(n) - idx(n-1))       wrap to [-P/2, P/2-1]
+    theta(n) = (theta(n-1) + step(n)) mod 4P
+
+The first decision after reset, symbol 0 of block 0, only loads the previous
+index: ``step(0) = 0`` and ``theta(0) = idx(0)``. The four symbols of a block
+are chained as a prefix within one cycle.
+
+A cycle slip is a step with ``|step(n)| >= P/4``. The slip count is 16 bits,
+saturates at 65,535, and counts each such step once. A slip clear from the
+register interface sets it to zero, and a slip found in the same cycle as the
+clear is not counted.
+
+Loop filter
+~~~~~~~~~~~
+
+The slope of block ``c`` is the sum of its four steps,
+``s(c) = step(4c) + ... + step(4c+3)`` (at most ±2P). With the gains ``Kp`` and
+``Ki`` (16 bits unsigned), the initial word ``f_init`` (24 bits) and the
+control bit ``loop_en``, and all sums modulo ``2^24``::
+
+    kp_term(c) = Kp * s(c)          (sign-extended)
+    ki_term(c) = Ki * s(c)
+    W(c)       = f_init + (loop_en ? kp_term(c) + I(c) : 0)
+    I(c+1)     = loop_en ? I(c) + ki_term(c) : 0
+
+``I`` is the integrator, zero after reset. ``W(c)`` is the frequency word that
+the decision of block ``c`` produces. Block ``b`` is mixed with
+``F(b) = W(b-30)`` for ``b >= 30`` and with ``f_init`` before that. The
+register read-back ``FREQ_WORD`` returns the word at the NCO.
+
+A carrier above the NCO frequency gives a rising ``theta``, a positive slope,
+and a rising word for positive gains. With ``Kp = 1024``, ``Ki = 8`` (the
+reset values) the loop pulls in from offsets of about ±2,000 NCO units within
+a few hundred blocks.
+
+Derotation
+~~~~~~~~~~
+
+Symbol ``n`` of block ``c``, delayed as its 11-bit ``z``, is rotated by
+``-theta(n)`` steps with the 10-bit constants of the lanes::
+
+    out_I = sat(rnd(z_I C(theta) + z_Q S(theta), 11), 8)
+    out_Q = sat(rnd(z_Q C(theta) - z_I S(theta), 11), 8)
+
+Symbol ``k`` of the block goes to ``out_sym_i[8k+7:8k]`` and
+``out_sym_q[8k+7:8k]``. ``out_valid`` is high for one cycle after each
+accepted block that pushes a block ``c >= 0`` into the output register; the
+outputs hold their value otherwise.
+
+Pipeline
+--------
+
+Every register below advances only at an accepted block. An offset is the
+number of blocks that a register lags the block in the input register, so at
+full rate it is also the cycle in which block 0's result is there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Registers (offset)
+     - Holds
+   * - Input
+     - ``cpr_input``
+     - 0
+     - samples and valid; history of the two blocks before
+   * - Hilbert filter
+     - ``cpr_hilbert``
+     - 2, 3
+     - ``I_h``, ``Q_h`` of block ``n-3`` at offset 3
+   * - NCO and mixer
+     - ``cpr_nco``, ``cpr_mixer``
+     - 4, 5, 6
+     - ``A`` and the word ``F`` beside it; ``z`` at offset 6
+   * - Test-phase lanes
+     - ``cpr_phase_lane``
+     - 7, 8, 9
+     - distances at offset 9
+   * - Window sums
+     - ``cpr_phase_lane``
+     - 10, 11
+     - sums of the block centered at offset 27
+   * - Minimum search
+     - ``cpr_min_tree``
+     - 28, 29
+     - ``idx`` of four symbols
+   * - Unwrap
+     - ``cpr_unwrap``
+     - 30
+     - ``theta``, steps, slips
+   * - Loop filter
+     - ``cpr_loop_filter``
+     - 31, 32
+     - ``kp_term``, ``ki_term``; then ``I`` and ``W``
+   * - Return to NCO
+     - ``cpr_nco``
+     - 33
+     - ``F``
+   * - Symbol delay
+     - ``cpr_symbol_delay``
+     - 6 to 30
+     - ``z`` in two memories
+   * - Derotation
+     - ``cpr_derotate``
+     - 31, 32, 33
+     - output register at offset 33
+
+The sums' offset counts from the block whose distances are added (block
+``c+16`` at offset 11, so block ``c`` at 27). The accumulator step that
+mixes block ``n-3`` uses ``F`` at offset 33, the word of block ``n-33``,
+which gives ``F(b) = W(b-30)``.
+
+Configuration changes reach the core between two accepted blocks. The loop
+filter reads ``Kp`` and ``Ki`` when it loads offset 31, and ``f_init`` and
+``loop_en`` when it loads offset 32. The first accepted block after the
+internal reset already runs on the captured configuration, and ``F`` starts
+at its ``f_init``.
+
+Loop latency
+~~~~~~~~~~~~
+
+Counted in accepted blocks from block ``c`` in the input register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Offset
+   * - block ``c+17`` in the input register (look-ahead for ``c+16``)
+     - 17
+   * - Hilbert output of ``c+16``
+     - 19
+   * - mixer output
+     - 22
+   * - distances
+     - 25
+   * - window sums of block ``c``
+     - 27
+   * - decision
+     - 29
+   * - unwrapped phase
+     - 30
+   * - new frequency word
+     - 32
+   * - word at the NCO
+     - 33
+   * - first accumulator step with the new word
+     - 34
+
+The bound is 40, so 6 blocks are spare. For ``PHASES`` above 16 the minimum
+search takes a third stage: every offset from the decision on grows by one,
+the output leaves after block ``c+33``, ``F(b) = W(b-31)``, and the first
+accumulator step with the new word comes at 35.
+
+Memories
+~~~~~~~~
+
+Each lane's window bank is one ``rf_2p_32x46`` (32 words of four 8-bit
+distances, bits 31:0 used) clocked by the accept-gated clock, so its read data
+holds through a gap and advances with its block. The bank is a ring: at the
+accepted block that loads distance block ``b`` into the offset 9 register,
+the bank writes block ``b-1`` into slot ``(b-1) mod 32`` and reads slot ``b
+mod 32``, which still holds block ``b-32``. A read and a write never meet on
+one address. Until 32 blocks have been written since reset, a fill count
+masks the old value to zero.
+
+The symbol delay is two ``rf_2p_32x46`` (symbols 0 and 1 in one, 2 and 3 in
+the other, 44 of 46 bits each) on the same gated clock and the same slot
+counter, written at offset 6 and read so that block ``c`` reaches the
+derotation with ``theta`` of block ``c``. The delay is fixed in accepted
+blocks.
+
+Macro contents are unknown after reset. The project's own simulation model
+of ``fakeregfile_32x46`` overwrites the masked bits of a word, registers the
+read data, and returns unknown data for a read without ``ren_in`` or a read
+of the address being written. The kit's model is not used.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode ``func``
+     - Mode ``shift``
+     - Domain
+   * - ``clk``
+     - 941 ps (1.0625 GHz)
+     - 10 ns
+     - datapath, core side of the crossings
+   * - ``hclk``
+     - 2.5 ns (400 MHz)
+     - 10 ns
+     - AHB-Lite registers
+
+``clk`` and ``hclk`` are asynchronous. Clock gates (the kit's ICG cell
+behind ``cpr_clock_gate``) gate the datapath groups on the registered accept
+and register groups on their write enables. Every gate's enable includes its
+domain's reset, so synchronous resets always see an edge. In ``shift`` mode
+``test_mode`` forces every gate open.
+
+The macros' clock pins hang on the register tree. They may be clocked up to
+about 60 ps late to save hold buffers on their inputs, because their read
+path has about 600 ps to spare.
+
+Resets
+------
+
+``rst_n`` is asynchronous and passes through a reset synchronizer
+(``cpr_reset_sync``, two stages) into the core domain. ``hresetn`` is
+asserted asynchronously and deasserted in step with ``hclk``, as AHB
+requires, so the hclk domain takes it directly as its synchronous reset and
+serves a transfer in the first cycle after it rises. Only its copy into the
+core domain is synchronized. ASAP7 has no scan flip-flop with an asynchronous
+reset, so only the reset synchronizers use asynchronous reset flip-flops. In
+``shift`` mode ``test_mode`` bypasses them.
+
+Core reset alone (``rst_n``)
+   Clears the pipeline valids, the NCO accumulator, the loop filter, the
+   unwrap, the sums and fill counts, the ring pointer, the input history and
+   the slip count. The sample stream is ignored and ``out_valid`` is low. The
+   core then stays in its internal reset, accepting no block, until it has
+   captured a fresh configuration from the hclk domain. The hclk domain sees
+   the core reset through a synchronizer, drops its side of the handshake,
+   and starts a configuration transfer when the core leaves reset.
+
+Fabric reset alone (``hresetn``)
+   Returns the registers to their reset values and clears the hclk side of
+   both handshakes. The core keeps running on its last configuration, clears
+   its side of the handshakes, and receives the reset values by a transfer
+   that starts when ``hresetn`` rises. The shadow register is not reset and
+   loads only when a transfer starts, so the core captures either the whole
+   old or the whole new configuration, never a mixture. The core's status
+   holding register is likewise not reset.
+
+Minimum lengths, derived from the synchronizer depths and the handshake:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum
+     - Reason
+   * - ``rst_n``
+     - 16 ``clk`` cycles and 4 ``hclk`` cycles
+     - two synchronizer stages and the clears behind them in the core, and
+       two stages plus one clear cycle in the hclk domain, so that the
+       hclk side has dropped its request before the core leaves reset
+   * - ``hresetn``
+     - 4 ``hclk`` cycles
+     - one cycle to clear the hclk side, and at least two ``clk`` edges
+       through the core's synchronizer (10 ns is over ten ``clk`` cycles)
+
+From ``rst_n`` rising to the first accepted block takes at most 3 ``clk``
+cycles through the synchronizer, 3 ``hclk`` cycles for the hclk side to see
+it, 1 ``hclk`` cycle to load the shadow, 3 ``clk`` cycles through the
+request synchronizer and 1 to capture: 7 ``clk`` and 4 ``hclk`` cycles, 16.6
+ns, which is 18 ``clk`` cycles. The specification's bound is 24 ``clk``
+cycles with ``hclk`` at 400 MHz. A block present in the first cycle after
+the internal reset ends is accepted and is block 0.
+
+Configuration and status crossings
+----------------------------------
+
+Writes to the configuration registers never wait. When a transfer starts, the
+hclk domain copies the whole configuration (``f_init``, ``Kp``, ``Ki``,
+``loop_en`` and a pending slip clear) into the shadow register, which stays
+unchanged until the acknowledge returns. A request and acknowledge handshake
+with two-flop synchronizers (``cpr_sync``) carries it, and the core captures
+the shadow in the cycle after the synchronized request arrives. A
+configuration write made during a transfer sets a pending flag, which starts
+one more transfer when the first ends, so no write is lost and the core ends
+on the last written values.
+
+A read of ``FREQ_WORD`` or ``SLIP_COUNT`` holds the bus in wait states until
+every transfer started or made pending by earlier writes has been
+acknowledged, and only then sends its status request. The core captures the
+word at the NCO and the slip count into the holding register and
+acknowledges, and the read completes. A read that follows a slip clear
+therefore never returns the count from before the clear.
+
+Scan
+----
+
+Scan is full. The chains stay inside one clock domain, so no lockup latch is
+needed: chains 0 to 6 hold the ``clk`` flip-flops, balanced, and chain 7 the
+``hclk`` ones. No chain ends on a synchronizer's first stage. The RTL declares
+``scan_in[7:0]`` and ``scan_out[7:0]`` and ties the outputs low; the chains
+are stitched after placement.
+
+Floorplan
+---------
+
+The outline is a rectangle about 1.3 times as wide as it is tall, sized from
+the synthesized area at 52% utilization of the core less the keep-out. The
+first estimate is about 146 x 112 um.
+
+.. code-block:: text
+
+    north edge: hclk, hresetn, AHB
+    x=0    25                                          116        146
+    +------+--------------------------------------------+----------+
+    | AHB  | W0   W1   W2  ...  W7   (macros, pins west) | unwrap   |
+    | in   |   lanes 0-7, a column under each macro      | loop flt |
+    | Hilb |======= symbol bus and minimum trees ========| D1  D2   |
+    | NCO  |   lanes 8-15, a column over each macro      | derotate |
+    | mixer| W8   W9  W10  ...  W15  (macros, pins west) +----------+
+    |      |                                            | keep-out |
+    +------+--------------------------------------------+----------+
+    south edge: scan ports
+
+Samples enter on the west edge into the input register, Hilbert filter, NCO
+and mixer, a strip about 25 um wide. The window banks stand in two rows
+along the north and south core edges, each over or under its own lane. The
+symbol bus and the minimum trees run west to east through the middle. The
+unwrap, loop filter, symbol delay memories and derotation sit east of the
+lanes and north of the 30 x 30 um keep-out at the southeast corner, which
+holds the chip's process and thermal monitor and is closed to placement and
+routing. Outputs leave on the east edge. Signals route on M1 to M7; M8 and
+M9 carry power.
+
+Power
+-----
+
+The estimate is about 55 mW at TT: 27 mW in the 18 macros at 1.5 mW each,
+17 mW of clock and flip-flops and 11 mW of logic. M1 and M2 carry the rails,
+M5 straps run over every macro at a pitch of 5.4 um or less so that each
+macro's M4 supply stripes reach the grid, M6 crosses them, and M8 and M9
+form the main grid, whose M9 straps are the block's supply pins. Static IR
+drop is at most 2% per rail within the block. Flip-flops and the clock tree
+use LVT; SLVT is for combinational cells on critical paths, at most 28% of
+all cells.

@@ -1,0 +1,105 @@
+# Pincer-CPR limits from the specification
+
+kind = "block"
+kit = "asap7"
+
+# Planned size is about 52,000 placed cells; this ceiling is twice that
+cells = 104000
+
+# Setup at SS (0.63 V, 100 C), hold at SS and FF
+[[corner]]
+name = "SS"
+role = "slow"
+
+[[corner]]
+name = "TT"
+role = "typical"
+
+[[corner]]
+name = "FF"
+role = "fast"
+
+[limits]
+ir_drop_pct = 2.0
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power]
+# Memory power for IR analysis, per macro at full rate
+macro_mw.fakeregfile_32x46 = 1.5
+
+[timing]
+# A crossing is bounded by one core clock period
+max_delay_ns = 0.941
+
+# Core clock
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 0.941
+uncertainty_ns = [0.008, 0.028]
+
+# Fabric clock
+[[timing.clock]]
+name = ["hclk"]
+modes = ["func"]
+period_ns = 2.5
+uncertainty_ns = [0.008, 0.075]
+
+# Scan shift at 100 MHz on both clock ports
+[[timing.clock]]
+name = ["clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = ["hclk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.075]
+
+# IF samples from the abutting channelizer
+[[timing.port]]
+name = ["in_*"]
+modes = ["func"]
+input_ns = [0.0, 0.376]
+
+# Symbols to the demapper one block away
+[[timing.port]]
+name = ["out_*"]
+modes = ["func"]
+output_ns = [0.0, 0.424]
+load_ff = 10.0
+
+# AHB-Lite request, and the bus reset, which deasserts in step with hclk
+[[timing.port]]
+name = ["hsel", "haddr*", "htrans*", "hwrite", "hsize*", "hwdata*", "hready", "hresetn"]
+modes = ["func"]
+input_ns = [0.0, 1.25]
+
+# AHB-Lite response
+[[timing.port]]
+name = ["hrdata*", "hreadyout", "hresp"]
+modes = ["func"]
+output_ns = [0.0, 1.25]
+
+# Tester budgets in scan shift, a quarter of the scan period
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+# Drivers and loads at every port
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# Sustained throughput of the workload run
+[[goal]]
+figure = "bench_symbols_per_cycle"
+min = 4.0
