@@ -159,7 +159,7 @@ as zero and are ignored on write.
    * - 0x01C
      - ``STATUS``
      - RO
-     - 0
+     - live
      - 0 ``core_ready``: the core is out of its internal reset;
        1 ``cfg_busy``: a configuration transfer is running or pending
    * - 0x020
@@ -183,7 +183,9 @@ Responses
    * - read or write of a mapped register
      - OKAY, no wait state
    * - read of ``FREQ_WORD`` or ``SLIP_COUNT``
-     - wait states, then OKAY with the value (see below)
+     - 4 to 24 wait states, then OKAY with the value (see below)
+   * - read of a register in the data phase of a write to it
+     - OKAY with the new value
    * - write to a read-only register
      - OKAY, ignored
    * - address above 0x020, ``haddr[1:0]`` not zero, or ``hsize`` other
@@ -196,8 +198,10 @@ Responses
 
 An ERROR takes two cycles: ``hreadyout`` low with ``hresp`` high, then
 both high. ``hrdata`` is zero except in the last cycle of a successful read.
-During ``hresetn`` the slave drives ``hreadyout`` high and ``hresp`` low and
-takes no transfer. A transfer whose address phase is in the first cycle
+From the first ``hclk`` edge of ``hresetn`` the slave drives ``hreadyout``
+high and ``hresp`` low and takes no transfer. The response comes from
+registers, so in the cycle in which ``hresetn`` falls it can still show the
+previous value. A transfer whose address phase is in the first cycle
 after ``hresetn`` rises is served normally.
 
 A status read counts as waiting for the core. If the core enters reset

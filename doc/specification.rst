@@ -407,10 +407,12 @@ Core reset alone (``rst_n``)
    and starts a configuration transfer when the core leaves reset.
 
 Fabric reset alone (``hresetn``)
-   Returns the registers to their reset values and clears the hclk side of
-   both handshakes. The core keeps running on its last configuration, clears
-   its side of the handshakes, and receives the reset values by a transfer
-   that starts when ``hresetn`` rises. The shadow register is not reset and
+   Returns the registers to their reset values and drops the hclk side of
+   both handshakes. The handshakes return to zero (four-phase), so the core
+   side needs no copy of ``hresetn``: its acknowledges follow the requests
+   down, and a falling request never starts a capture. The core keeps
+   running on its last configuration and receives the reset values by a
+   transfer that starts when ``hresetn`` rises. The shadow register is not reset and
    loads only when a transfer starts, so the core captures either the whole
    old or the whole new configuration, never a mixture. The core's status
    holding register is likewise not reset.
@@ -430,8 +432,9 @@ Minimum lengths, derived from the synchronizer depths and the handshake:
        hclk side has dropped its request before the core leaves reset
    * - ``hresetn``
      - 4 ``hclk`` cycles
-     - one cycle to clear the hclk side, and at least two ``clk`` edges
-       through the core's synchronizer (10 ns is over ten ``clk`` cycles)
+     - the request drops at the first reset edge and the shadow cannot
+       reload for 10 ns, while the core needs at most three ``clk`` cycles
+       (2.8 ns) to see the request low and stop capturing
 
 From ``rst_n`` rising to the first accepted block takes at most 3 ``clk``
 cycles through the synchronizer, 3 ``hclk`` cycles for the hclk side to see
