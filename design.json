@@ -21,24 +21,71 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.941, "target_ns": 0.941},
-    {"port": "hclk", "period_ns": 2.5, "target_ns": 2.5}
+    {
+      "port": "clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "hresetn", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "pincer_cpr_tb",
-    "files": ["tb/pincer_cpr_tb.sv"],
+    "files": [
+      "tb/pincer_cpr_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=pullin_pos",
+      "+test=pullin_neg",
+      "+test=gaps",
+      "+test=resets",
+      "+test=reset_sweep",
+      "+test=random_start +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=config",
+      "+test=ahb",
+      "+test=slips",
+      "+test=fullscale"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/cpr_model.py",
-  "macros": ["fakeregfile_32x46"],
+  "macros": [
+    "fakeregfile_32x46"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_symbols_per_cycle", "claimed": 4.0},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_symbols_per_cycle",
+    "claimed": 4.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -209,9 +209,13 @@ the decision of block ``c`` produces. Block ``b`` is mixed with
 register read-back ``FREQ_WORD`` returns the word at the NCO.
 
 A carrier above the NCO frequency gives a rising ``theta``, a positive slope,
-and a rising word for positive gains. With ``Kp = 1024``, ``Ki = 8`` (the
-reset values) the loop pulls in from offsets of about ±2,000 NCO units within
-a few hundred blocks.
+and a rising word for positive gains. The reset gains (``Kp = 1024``,
+``Ki = 8``) are conservative: from an offset of 2,000 NCO units the word
+needs about 15,000 blocks to come within 500 units. With ``Ki = 512`` it
+settles within 300 blocks, which is what the pull-in tests use.
+
+Before the first word arrives from the loop filter, ``F`` follows the
+captured ``f_init``.
 
 Derotation
 ~~~~~~~~~~

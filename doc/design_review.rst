@@ -1,0 +1,118 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by reading only, and a second
+set of cases came from a later reading of the plan. Each row gives the
+failing case, its severity, the fix now in the specification, and the test
+or run that covers it. Bench runs are named as ``+test=NAME`` of the
+top-level testbench (see Pincer-CPR verification).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - ``rst_n`` held 16 cycles in mid-traffic with the stream ignored: valid-gated clocks stay off, so the NCO, integrator, fill counts and pointers never see a reset edge
+     - serious
+     - every clock gate's enable includes its domain's reset
+     - ``resets``, ``reset_sweep`` and ``random_start`` runs; four-state simulation of control outputs after reset
+   * - R2
+     - a 13-cycle gap after block c+17 moves the decision of block c onto block c+17 instead of c+30
+     - serious
+     - the whole datapath advances only at an accepted block
+     - ``gaps`` run (identical outputs with no, single and long gaps)
+   * - R3
+     - ``FREQ_INIT`` then ``KP`` written on consecutive ``hclk`` cycles: the core loads mixed bits, or the second write is never carried
+     - serious
+     - shadow copied when a transfer starts, pending flag for writes during a transfer
+     - ``config`` run
+   * - R4
+     - the kit's macro model does not parse and ORs each write into the old word, so the sums drift from the second lap of the ring
+     - serious
+     - own model with masked overwrite and registered read
+     - ``gaps`` and ``workload`` runs wrap every ring at least twice
+   * - R5
+     - phase parked on the lane P-1 / lane 0 boundary: noise toggles and each toggle counted a slip
+     - serious
+     - a slip is a wrapped step of at least P/4
+     - ``slips`` run
+   * - R6
+     - released together at minimum length, the core accepts blocks before its configuration arrives, and the first decisions carry windows of no real block
+     - serious
+     - internal reset until a configuration is captured, fixed delay in accepted blocks, partial windows centered on their block
+     - ``resets`` run (first block after the internal reset, 24-cycle bound)
+   * - R7
+     - a NONSEQ write in the first ``hclk`` cycle after ``hresetn`` rises is dropped with OKAY
+     - serious
+     - the hclk domain takes ``hresetn`` directly as its synchronous reset
+     - ``resets`` run (access in the first cycle after each reset)
+   * - R8
+     - lanes rotating by ``+p`` steps give a negative slope for a carrier above the NCO, and the loop runs away
+     - serious
+     - one sign convention: mixer by ``exp(-j phi)``, lane p by ``-p`` steps, derotation by ``-theta``
+     - ``pullin_pos`` and ``pullin_neg`` runs with ``FREQ_WORD`` read back
+   * - R9
+     - lane columns confined to 75 um were 69% full before growth while the east third was nearly empty
+     - serious
+     - macro rows and lane columns run to the keep-out; east units north of it
+     - trial placement run record (utilization map and congestion)
+   * - R10
+     - 55 mW in 146 x 112 um with sparse M5 straps: some macros' M4 stripes have no strap over them
+     - serious
+     - M5 straps at 5.4 um or less over the macro rows, M6 to M9 grid
+     - sign-off ``grid``, ``macros`` and ``ir`` on the first full pass (not yet run)
+   * - R11
+     - the window was stated as n-64 to n+63
+     - minor
+     - n-63 to n+64
+     - model and RTL agree bit for bit in every run
+   * - R12
+     - synthesis-to-placement growth underestimated
+     - minor
+     - plan about 45,000 after synthesis; macros may be clocked late
+     - cell counts in the run table
+   * - R13
+     - the die arithmetic did not close
+     - minor
+     - core sized from the synthesized area; the floorplan check states its utilization
+     - floorplan check in CI
+   * - R14
+     - ``PHASES`` above 16 needs five compare levels in two stages
+     - minor
+     - a third minimum-tree stage above 16 (latency 35)
+     - loop latency check at the chosen ``PHASES``
+   * - R15
+     - full-scale samples wrap in the mixer
+     - minor
+     - saturate to 11 bits
+     - ``fullscale`` run
+   * - R16
+     - scan outputs tied low in RTL, driven after stitching
+     - minor
+     - compare in functional mode with scan ports listed as inserted
+     - equivalence run after stitching (not yet run)
+   * - S1
+     - a gap right after an accepted block captures the read data of the next slot while the distance stage stays put, so the sums add ``new(b) - old(b+1)``
+     - serious
+     - memories clocked by the accept-gated clock, so read data holds through a gap
+     - ``gaps`` run
+   * - S2
+     - ``hresetn`` while the core captures the shadow: the shadow changes under the capture and the core runs on a mixture
+     - serious
+     - shadow excluded from ``hresetn``, loaded only when a transfer starts
+     - ``reset_sweep`` run (``hresetn`` swept over a transfer)
+   * - S3
+     - first decision after reset steps from index 0 to 6: a false slip and a false slope
+     - serious
+     - the first decision only loads the previous index
+     - ``slips`` run (first-decision case)
+   * - S4
+     - gain write, ``SLIP_CLEAR``, then a ``SLIP_COUNT`` read: the read overtakes the clear and returns the old count
+     - serious
+     - status reads wait until every earlier transfer is acknowledged
+     - ``slips`` run (read after clear)
