@@ -7,7 +7,7 @@ module cpr_clock_gate (
   output logic gated_clk
 );
 
-  ICGx1_ASAP7_75t_R gate (
+  ICGx1_ASAP7_75t_L gate (
     .CLK  (clk),
     .ENA  (enable),
     .SE   (test_enable),

@@ -1,6 +1,6 @@
 // Clock gate simulation model
 
-module ICGx1_ASAP7_75t_R (
+module ICGx1_ASAP7_75t_L (
   output logic GCLK,
   input  logic ENA,
   input  logic SE,
