@@ -5,7 +5,7 @@ BENCH_TOP := pincer_cpr_tb
 BENCH_PERIOD := +period_ns=0.941
 BENCH_SEED ?= 1
 BENCH_JOBS ?= 8
-BENCH_MODELS := sim/fakeregfile_32x46.sv sim/ICGx1_ASAP7_75t_R.sv
+BENCH_MODELS := sim/fakeregfile_32x46.sv sim/ICGx1_ASAP7_75t_L.sv
 BENCH_SOURCES := $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"]))') \
 	$(BENCH_MODELS) \
 	$(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["bench"]["files"]))')
