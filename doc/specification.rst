@@ -29,7 +29,7 @@ Parameters
      - Value
      - Meaning
    * - ``PHASES`` (P)
-     - 16 (legal 12 to 20)
+     - 16 (legal 12 to 20, even)
      - test phases across a quarter turn
    * - step
      - 1/(4P) turn
@@ -56,7 +56,9 @@ depends only on the sequence of accepted blocks and the configuration. The
 last blocks leave the pipeline only when later blocks arrive: block ``c``
 appears at the outputs in the cycle after block ``c+32`` is accepted.
 
-Samples before block 0 read as zero.
+Samples before block 0 read as zero. The filter's even taps are zero, so
+samples 2, 6, 10 and 14 of every block are never used, and those bits of
+``in_sample`` drive nothing.
 
 Function
 --------
@@ -381,8 +383,11 @@ Clocks
 
 ``clk`` and ``hclk`` are asynchronous. Clock gates (the kit's ICG cell
 behind ``cpr_clock_gate``) gate the datapath groups on the registered accept
-and register groups on their write enables. Every gate's enable includes its
-domain's reset, so synchronous resets always see an edge. In ``shift`` mode
+and register groups on their write enables. Every gate in front of a
+register with a synchronous reset includes its domain's reset in its enable,
+so synchronous resets always see an edge. The output register has no reset
+and its gate opens only for a block that leaves, so the outputs hold steady
+through a reset. In ``shift`` mode
 ``test_mode`` forces every gate open.
 
 The macros' clock pins hang on the register tree. They may be clocked up to

@@ -1,0 +1,44 @@
+# Pincer-CPR build
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := all
+
+include tools/flow.mk
+include tools/sim.mk
+include flow/flow.mk
+
+SIGNOFF_CONFIG := signoff/pincer_cpr.toml
+SIGNOFF_OUT := build/signoff_runs
+SIGNOFF_CORES ?= 8
+
+.PHONY: all bench ci ci-function ci-flow ci-equiv ci-early ci-checks checks signoff
+
+# Build the layout as far as the flow goes
+all: flow-detail flow-picture
+
+# Run the testbench in both simulators
+bench: bench-verilator bench-sim
+
+# Checks for every landing
+ci: ci-function ci-flow ci-equiv ci-early ci-checks
+	@echo "ci: every check passed"
+
+# Run the function checks of the sign-off command
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+
+ci-flow: flow-detail flow-check
+
+ci-equiv: flow-equiv
+
+# Judge constraints and taps on the placed design
+ci-early: flow-detail
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(FLOW_DIR)/5_detail.def --out $(SIGNOFF_OUT)/early
+
+# Own checks, each also run on a bad input that it must reject
+ci-checks: ci-function flow-detail
+	python3 scripts/check_slvt.py $(FLOW_DIR)/5_detail.def
+	python3 scripts/check_latency.py $(SIGNOFF_OUT)/function/report.json
+	! python3 scripts/check_latency.py $(SIGNOFF_OUT)/function/report.json --word-delay 37 > /dev/null
+	! python3 scripts/check_slvt.py tests/cases/slvt_bad.def > /dev/null
+	@echo "checks: own checks passed and rejected their bad inputs"

@@ -1,0 +1,111 @@
+# Kit and stage helpers
+
+source [file join [file dirname [info script]] settings.tcl]
+
+proc read_kit {} {
+  global tech_lef cell_lefs macro_lef macro_lib lib_dir corner_codes vt_names dont_use_cells
+
+  # Read the layout views
+  read_lef $tech_lef
+  foreach lef $cell_lefs {
+    read_lef $lef
+  }
+  read_lef $macro_lef
+
+  # Read the timing views by corner
+  # The register file has only a typical view, which serves every corner under the constraints' derate.
+  define_corners {*}[dict keys $corner_codes]
+  dict for {corner code} $corner_codes {
+    foreach vt $vt_names {
+      foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
+                     SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz} {
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_[format $group $vt $code]
+      }
+    }
+    read_liberty -corner $corner $macro_lib
+  }
+
+  set_dont_use $dont_use_cells
+}
+
+# Load the database of an earlier stage with its constraints
+proc load_stage {database} {
+  global main_sdc rc_script signal_layers clock_layers
+  read_kit
+  puts "flow: reading $database"
+  read_db $database
+  read_constraints $main_sdc
+  source $rc_script
+  if {[ord::db_has_core_rows]} {
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+  }
+}
+
+# Read constraints and stop on any name that matches nothing
+proc read_constraints {sdc} {
+  utl::teeStringBegin
+  set failed [catch {read_sdc $sdc} message]
+  set text [utl::teeStringEnd]
+  if {$failed} {
+    error "flow: $sdc failed: $message"
+  }
+  set misses [regexp -all -line {^\[(WARNING|ERROR) STA-[0-9]+\].*(not found|matches nothing|no .* matched)} $text]
+  if {$misses} {
+    error "flow: $sdc names $misses objects that match nothing"
+  }
+}
+
+# Stop on an endpoint that no constraint reaches
+proc check_constrained {} {
+  utl::teeStringBegin
+  check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
+  set text [utl::teeStringEnd]
+  if {[regexp -nocase -line {^(\[WARNING[^]]*\] )?Warning} $text]} {
+    error "flow: the constraints leave paths open"
+  }
+}
+
+# Stop on a supply net with a part that no pin feeds
+proc check_supplies {args} {
+  foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net {*}$args} message]} {
+      error "flow: supply $net is not connected: $message"
+    }
+  }
+  check_supply_pins
+}
+
+# Stop on a supply pin of a cell that is on no net
+proc check_supply_pins {} {
+  set loose 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        incr loose
+      }
+    }
+  }
+  if {$loose} {
+    error "flow: $loose supply pins are on no net"
+  }
+}
+
+# Save a stage as a database and DEF
+proc save_stage {name} {
+  global out_dir
+  write_db $out_dir/$name.odb
+  write_def $out_dir/$name.def
+  puts "flow: wrote $out_dir/$name.odb and .def"
+}
+
+# Report the worst paths and the figures of a stage
+proc report_stage {name} {
+  global out_dir
+  set report $out_dir/$name.timing.rpt
+  report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} -digits 1 > $report
+  report_checks -path_delay min -group_path_count 5 -digits 1 >> $report
+  report_worst_slack -max -digits 1
+  report_tns -max -digits 1
+  report_worst_slack -min -digits 1
+  report_design_area
+}

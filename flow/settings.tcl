@@ -1,0 +1,88 @@
+# Flow settings
+
+# Kit
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_master fakeregfile_32x46
+set macro_lef $platform/lef/$macro_master.lef
+set macro_lib $lib_dir/$macro_master.lib
+set site asap7sc7p5t
+set rc_script $platform/setRC.tcl
+set tracks_script $platform/openRoad/make_tracks.tcl
+
+# Corners: setup at SS, hold at SS and FF
+set corner_codes {slow SS fast FF}
+set vt_names {LVT RVT SLVT}
+
+# Cells the placer and repair may not use
+# The fractional drives crowd the pins, and scan flops and clock gates are placed only on purpose.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF*_ASAP7* ICG*_ASAP7* DFFHQx4_ASAP7* DFFLQ*_ASAP7*
+  DHL*_ASAP7* DLL*_ASAP7* DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL}
+
+# Synthesis handoff
+set top pincer_cpr
+set main_sdc constraints/func.sdc
+
+# Floorplan
+set utilization 0.52
+set aspect_ratio 1.3
+set core_margin 2.16
+set keepout_size {30.0 30.0}
+set west_strip_width 25.0
+set macro_pin_channel 2.16
+set macro_halo 1.08
+set macro_grid_halo 0.54
+set east_macro_gap 3.24
+set macro_orientation {north R0 south MX east R0}
+
+# Pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_sides {
+  left   {clk rst_n in_*}
+  right  {out_*}
+  top    {hclk hresetn hsel haddr* htrans* hwrite hsize* hwdata* hready hrdata* hreadyout hresp}
+  bottom {scan_en test_mode scan_in* scan_out*}
+}
+
+# Taps
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# Power grid
+set rail_width 0.018
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set m8_strap {width 1.6 spacing 3.8 pitch 10.8 offset 2.5}
+set m9_strap {width 1.6 spacing 1.6 pitch 10.8 offset 2.0}
+set macro_m5_strap {width 0.12 spacing 0.72 pitch 2.7 offset 0.6}
+set cut_pitch_m5_m8 0.078
+set cut_pitch_m8_m9 0.114
+set supply_pin_layer M9
+
+# Scan
+set scan_chains_core 7
+set scan_chain_fabric 7
+set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+
+# Routing layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Global placement
+set place_density 0.62
+
+# Repair
+set slew_margin 10
+set cap_margin 10
+set setup_margin 0
+set max_utilization 80
+
+# Detailed placement
+set max_displacement {60 20}
+set route_adjustment 0.25

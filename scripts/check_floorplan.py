@@ -1,0 +1,278 @@
+#!/usr/bin/env python3
+"""Floorplan check"""
+
+import argparse
+import fnmatch
+import os
+import re
+import sys
+
+DEF_ORIENT = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
+
+
+def read_settings(path):
+    """Read the plain 'set name value' lines of the flow settings."""
+    text = open(path).read()
+    settings = {}
+    position = 0
+    pattern = re.compile(r"^set (\w+) ", re.M)
+    while True:
+        match = pattern.search(text, position)
+        if not match:
+            break
+        name = match.group(1)
+        start = match.end()
+        if text[start] == "{":
+            depth = 0
+            for end in range(start, len(text)):
+                depth += {"{": 1, "}": -1}.get(text[end], 0)
+                if depth == 0:
+                    break
+            settings[name] = text[start + 1:end]
+            position = end + 1
+        else:
+            end = text.index("\n", start)
+            settings[name] = text[start:end].strip()
+            position = end
+    return settings
+
+
+def tcl_dict(value):
+    """Split a Tcl list of pairs, where a value may be a braced list."""
+    words = re.findall(r"\{[^}]*\}|\S+", value)
+    return {words[i]: words[i + 1].strip("{}").split() for i in range(0, len(words), 2)}
+
+
+def read_lef_sizes(paths):
+    """Size and class of every macro in the LEF files."""
+    sizes = {}
+    for path in paths:
+        name = None
+        for line in open(path):
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                name = words[1]
+                sizes[name] = [0.0, 0.0, ""]
+            elif name and words[:1] == ["SIZE"]:
+                sizes[name][0] = float(words[1])
+                sizes[name][1] = float(words[3])
+            elif name and words[:1] == ["CLASS"]:
+                sizes[name][2] = " ".join(words[1:]).rstrip(" ;")
+    return sizes
+
+
+def read_def(path):
+    """Die, components, pins, rows and blockages of a DEF file."""
+    text = open(path).read()
+    scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [float(v) / scale for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+    design = {"die": die, "components": [], "pins": [], "rows": [], "layer_blockages": [],
+              "placement_blockages": [], "special_layers": set()}
+    for line in re.findall(r"^ROW .*$", text, re.M):
+        words = line.split()
+        x, y, count, step = float(words[3]), float(words[4]), int(words[7]), float(words[11])
+        design["rows"].append((x / scale, y / scale, (x + count * step) / scale))
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)
+    for entry in (section.group(1).split(";") if section else []):
+        match = re.search(r"-\s+(\S+)\s+(\S+)", entry)
+        if not match:
+            continue
+        name, master = match.groups()
+        place = re.search(r"\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)", entry)
+        if place:
+            x, y, orient = float(place.group(1)) / scale, float(place.group(2)) / scale, place.group(3)
+        else:
+            x, y, orient = None, None, None
+        design["components"].append((name.replace("\\", ""), master, x, y, orient))
+    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S)
+    for entry in (section.group(1).split(";\n") if section else []):
+        name = re.search(r"-\s+(\S+)", entry)
+        place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", entry)
+        layer = re.search(r"\+ LAYER (\S+)", entry)
+        use = re.search(r"\+ USE (\S+)", entry)
+        if name and place:
+            design["pins"].append((name.group(1).replace("\\", ""), float(place.group(1)) / scale,
+                                   float(place.group(2)) / scale, layer.group(1) if layer else "",
+                                   use.group(1) if use else "SIGNAL"))
+    section = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", text, re.M | re.S)
+    for entry in (section.group(1).split(";") if section else []):
+        box = re.search(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry)
+        if not box:
+            continue
+        box = [float(v) / scale for v in box.groups()]
+        layer = re.search(r"- LAYER (\S+)", entry)
+        if layer:
+            design["layer_blockages"].append((layer.group(1), box))
+        elif "PLACEMENT" in entry:
+            design["placement_blockages"].append(box)
+    section = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.M | re.S)
+    if section:
+        design["special_layers"] = set(re.findall(r"(?:ROUTED|NEW) (M\d+)", section.group(1)))
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
+    design["signal_layers"] = set(re.findall(r"(?:ROUTED|NEW) (M\d+)", section.group(1))) if section else set()
+    return design
+
+
+def covers(outer, inner):
+    return outer[0] <= inner[0] and outer[1] <= inner[1] and outer[2] >= inner[2] and outer[3] >= inner[3]
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def layer_number(layer):
+    return int(layer[1:]) if re.fullmatch(r"M\d+", layer) else 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--floorplan", required=True, help="DEF written at the end of the floorplan")
+    parser.add_argument("--placed", required=True, help="DEF written after detailed placement")
+    parser.add_argument("--tolerance", type=float, default=1.0, help="points of utilization")
+    args = parser.parse_args()
+
+    settings = read_settings(args.settings)
+    platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
+    lefs = [os.path.join(platform, "lef", name) for name in
+            ("asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef",
+             "asap7sc7p5t_28_SL_1x_220121a.lef", settings["macro_master"] + ".lef")]
+    sizes = read_lef_sizes(lefs)
+    faults = []
+
+    def fail(message):
+        print("  FAIL " + message)
+        faults.append(message)
+
+    margin = float(settings["core_margin"])
+    keepout_width, keepout_height = (float(v) for v in settings["keepout_size"].split())
+    target = 100 * float(settings["utilization"])
+
+    print(f"check_floorplan: reading {args.floorplan}")
+    floorplan = read_def(args.floorplan)
+    die = floorplan["die"]
+    core = [die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin]
+    keepout = [die[2] - keepout_width, die[1], die[2], die[1] + keepout_height]
+    inside = [max(core[0], keepout[0]), max(core[1], keepout[1]), min(core[2], keepout[2]), min(core[3], keepout[3])]
+    keepout_in_core = max(0.0, inside[2] - inside[0]) * max(0.0, inside[3] - inside[1])
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+
+    # Utilization at the floorplan, taps left out
+    print("check_floorplan: utilization over the core less the keep-out")
+    area = 0.0
+    for name, master, *_ in floorplan["components"]:
+        if master not in sizes:
+            fail(f"{name}: master {master} is in no LEF")
+            continue
+        width, height, kind = sizes[master]
+        if "WELLTAP" not in kind:
+            area += width * height
+    utilization = 100 * area / (core_area - keepout_in_core)
+    print(f"  {utilization:.2f} % of {core_area - keepout_in_core:.1f} um2, target {target:.0f} %")
+    if abs(utilization - target) > args.tolerance:
+        fail(f"utilization {utilization:.2f} % is not within {args.tolerance} of {target:.0f} %")
+
+    print(f"check_floorplan: reading {args.placed}")
+    placed = read_def(args.placed)
+    if placed["die"] != die:
+        fail("the placed die differs from the floorplan's")
+
+    # Keep-out
+    print("check_floorplan: keep-out")
+    for name, master, x, y, orient in placed["components"]:
+        if x is None:
+            fail(f"cell {name} is not placed")
+            continue
+        width, height = sizes.get(master, (0.0, 0.0, ""))[:2]
+        if orient in ("W", "E", "FW", "FE"):
+            width, height = height, width
+        if overlaps([x, y, x + width, y + height], keepout):
+            fail(f"cell {name} lies in the keep-out")
+    for x1, y, x2 in placed["rows"]:
+        if overlaps([x1, y, x2, y + 0.27], keepout):
+            fail(f"a row at y {y:.3f} reaches into the keep-out")
+            break
+    if not any(covers(box, inside) for box in placed["placement_blockages"]):
+        fail("no placement blockage covers the keep-out")
+    routing_layers = [f"M{n}" for n in range(1, 10)]
+    for layer in routing_layers:
+        if not any(blocked == layer and covers(box, keepout) for blocked, box in placed["layer_blockages"]):
+            fail(f"no routing blockage covers the keep-out on {layer}")
+
+    # Pin sides
+    print("check_floorplan: pin sides")
+    sides = tcl_dict(settings["pin_sides"])
+    for name, x, y, layer, use in placed["pins"]:
+        if use in ("POWER", "GROUND"):
+            continue
+        base = name.split("[")[0]
+        wanted = [side for side, patterns in sides.items() if any(fnmatch.fnmatchcase(base, p) for p in patterns)]
+        edges = []
+        if abs(x - die[0]) < 0.5:
+            edges.append("left")
+        if abs(x - die[2]) < 0.5:
+            edges.append("right")
+        if abs(y - die[1]) < 0.5:
+            edges.append("bottom")
+        if abs(y - die[3]) < 0.5:
+            edges.append("top")
+        if len(wanted) != 1:
+            fail(f"pin {name} has no single side in the settings")
+        elif wanted[0] not in edges:
+            fail(f"pin {name} is on the {' '.join(edges) or 'inside'} edge, not the {wanted[0]}")
+        if keepout[0] <= x <= keepout[2] and keepout[1] <= y <= keepout[3]:
+            fail(f"pin {name} lies on the keep-out")
+        if layer_number(layer) > 7:
+            fail(f"pin {name} is on {layer}, above the signal layers")
+
+    # Macros
+    print("check_floorplan: macros")
+    orientations = dict((k, v[0]) for k, v in tcl_dict(settings["macro_orientation"]).items())
+    macros = [c for c in placed["components"] if c[1] == settings["macro_master"]]
+    lanes = [int(m.group(1)) for m in (re.match(r"lane\[(\d+)\]", c[0]) for c in macros) if m]
+    columns = (len(lanes) + 1) // 2
+    if not macros:
+        fail("no macro is placed")
+    for name, master, x, y, orient in macros:
+        width, height = sizes[master][:2]
+        if x is None:
+            fail(f"macro {name} is not placed")
+            continue
+        lane = re.match(r"lane\[(\d+)\]", name)
+        if lane:
+            row = "north" if int(lane.group(1)) < columns else "south"
+        elif name.startswith("symbol_delay"):
+            row = "east"
+        else:
+            fail(f"macro {name} has no place in the floorplan")
+            continue
+        if DEF_ORIENT.get(orient) != orientations[row]:
+            fail(f"macro {name} is {DEF_ORIENT.get(orient, orient)}, the {row} row wants {orientations[row]}")
+        if not covers(core, [x, y, x + width, y + height]):
+            fail(f"macro {name} lies outside the core")
+        if overlaps([x, y, x + width, y + height], keepout):
+            fail(f"macro {name} lies in the keep-out")
+    print(f"  {len(macros)} macros, {len(lanes)} window banks in {columns} columns")
+
+    # Routing layers
+    print("check_floorplan: routing layers")
+    top = settings["signal_layers"].split("-")[1]
+    top_clock = settings["clock_layers"].split("-")[1]
+    for layer in (top, top_clock):
+        if layer_number(layer) > 7:
+            fail(f"the settings route signals up to {layer}")
+    for layer in placed["signal_layers"]:
+        if layer_number(layer) > 7:
+            fail(f"a signal net is routed on {layer}")
+    if "M9" not in placed["special_layers"]:
+        fail("the supply grid has no M9 straps")
+
+    if faults:
+        print(f"check_floorplan: {len(faults)} faults")
+        sys.exit(1)
+    print("check_floorplan: pass")
+
+
+if __name__ == "__main__":
+    main()
