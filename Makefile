@@ -41,4 +41,6 @@ ci-checks: ci-function flow-detail
 	python3 scripts/check_latency.py $(SIGNOFF_OUT)/function/report.json
 	! python3 scripts/check_latency.py $(SIGNOFF_OUT)/function/report.json --word-delay 37 > /dev/null
 	! python3 scripts/check_slvt.py tests/cases/slvt_bad.def > /dev/null
+	! python3 scripts/check_floorplan.py --settings flow/settings.tcl \
+	  --floorplan tests/cases/floorplan_bad/bad.def --placed tests/cases/floorplan_bad/bad.def > /dev/null
 	@echo "checks: own checks passed and rejected their bad inputs"
