@@ -60,7 +60,7 @@ top-level testbench (see Pincer-CPR verification).
      - lane columns confined to 75 um were 69% full before growth while the east third was nearly empty
      - serious
      - macro rows and lane columns run to the keep-out; east units north of it
-     - trial placement run record (utilization map and congestion)
+     - first placement run record (global route without overflow, tightest spot 76%)
    * - R10
      - 55 mW in 146 x 112 um with sparse M5 straps: some macros' M4 stripes have no strap over them
      - serious
@@ -95,7 +95,7 @@ top-level testbench (see Pincer-CPR verification).
      - scan outputs tied low in RTL, driven after stitching
      - minor
      - compare in functional mode with scan ports listed as inserted
-     - equivalence run after stitching (not yet run)
+     - equivalence of the placed, stitched netlist with the RTL in ``make ci`` (``scan_en`` held at 0, scan outputs removed)
    * - S1
      - a gap right after an accepted block captures the read data of the next slot while the distance stage stays put, so the sums add ``new(b) - old(b+1)``
      - serious
