@@ -5,6 +5,7 @@ SHELL := /bin/bash
 
 include tools/flow.mk
 include tools/sim.mk
+include tools/scan.mk
 include flow/flow.mk
 
 SIGNOFF_CONFIG := signoff/pincer_cpr.toml
@@ -41,6 +42,8 @@ ci-checks: ci-function flow-detail
 	python3 scripts/check_latency.py $(SIGNOFF_OUT)/function/report.json
 	! python3 scripts/check_latency.py $(SIGNOFF_OUT)/function/report.json --word-delay 37 > /dev/null
 	! python3 scripts/check_slvt.py tests/cases/slvt_bad.def > /dev/null
+	$(MAKE) scan-shift NETLIST=$(FLOW_DIR)/5_detail.v
+	! $(MAKE) scan-shift-bad SCAN_BREAK=enable NETLIST=$(FLOW_DIR)/5_detail.v > /dev/null 2>&1
 	! python3 scripts/check_floorplan.py --settings flow/settings.tcl \
 	  --floorplan tests/cases/floorplan_bad/bad.def --placed tests/cases/floorplan_bad/bad.def > /dev/null
 	@echo "checks: own checks passed and rejected their bad inputs"

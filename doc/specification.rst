@@ -478,7 +478,9 @@ Scan
 
 Scan is full. The chains stay inside one clock domain, so no lockup latch is
 needed: chains 0 to 6 hold the ``clk`` flip-flops, balanced, and chain 7 the
-``hclk`` ones. No chain ends on a synchronizer's first stage. The RTL declares
+``hclk`` ones. No chain ends on a synchronizer's first stage. The two flip-flops of the
+core reset synchronizer have an asynchronous clear and no scan twin in the
+PDK, so they are on no chain; ``test_mode`` bypasses them. The RTL declares
 ``scan_in[7:0]`` and ``scan_out[7:0]`` and ties the outputs low; the chains
 are stitched after placement.
 
