@@ -404,7 +404,8 @@ requires, so the hclk domain takes it directly as its synchronous reset and
 serves a transfer in the first cycle after it rises. Only its copy into the
 core domain is synchronized. ASAP7 has no scan flip-flop with an asynchronous
 reset, so only the reset synchronizers use asynchronous reset flip-flops. In
-``shift`` mode ``test_mode`` bypasses them.
+test mode ``test_mode`` holds the synchronized reset inactive, so the core
+is never reset while it shifts.
 
 Core reset alone (``rst_n``)
    Clears the pipeline valids, the NCO accumulator, the loop filter, the
@@ -480,7 +481,7 @@ Scan is full. The chains stay inside one clock domain, so no lockup latch is
 needed: chains 0 to 6 hold the ``clk`` flip-flops, balanced, and chain 7 the
 ``hclk`` ones. No chain ends on a synchronizer's first stage. The two flip-flops of the
 core reset synchronizer have an asynchronous clear and no scan twin in the
-PDK, so they are on no chain; ``test_mode`` bypasses them. The RTL declares
+PDK, so they are on no chain; ``test_mode`` holds their output inactive. The RTL declares
 ``scan_in[7:0]`` and ``scan_out[7:0]`` and ties the outputs low; the chains
 are stitched after placement.
 

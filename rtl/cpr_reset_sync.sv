@@ -21,7 +21,9 @@ module cpr_reset_sync (
     end
   end
 
-  // Bypass in scan shift
-  assign rst_n_sync = test_mode ? rst_n_async : stage2;
+  // Hold the reset off in test mode
+  // An OR keeps rst_n off every path but the two stages; a bypass mux was
+  // mapped with a consensus term that let rst_n reach the logic directly.
+  assign rst_n_sync = stage2 | test_mode;
 
 endmodule

@@ -34,11 +34,43 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "core reset, asynchronous at the port, through cpr_reset_sync"
 
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizer, and the tester holds rst_n high while it shifts"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["crossing.config_request", "crossing.status_request"]
+reason = "request levels of the four-phase configuration and status handshakes, hclk to clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["crossing.config_ack", "crossing.status_ack", "crossing.core_run", "core_reset_sync.stage2"]
+reason = "acknowledges, the run flag and the synchronized core reset, clk to hclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["crossing.shadow_*"]
+reason = "the shadow stays unchanged from the request until the acknowledge returns, and the core loads it only under config_capture, which follows the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["crossing.status_word", "crossing.status_slips"]
+reason = "the core loads the holding register before it raises the acknowledge, and the fabric reads it only after the synchronized acknowledge"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out low"
+
+# Inputs that the function never reads
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]", "in_sample[16]", "in_sample[17]", "in_sample[18]", "in_sample[19]", "in_sample[20]", "in_sample[21]", "in_sample[22]", "in_sample[23]", "in_sample[48]", "in_sample[49]", "in_sample[50]", "in_sample[51]", "in_sample[52]", "in_sample[53]", "in_sample[54]", "in_sample[55]", "in_sample[80]", "in_sample[81]", "in_sample[82]", "in_sample[83]", "in_sample[84]", "in_sample[85]", "in_sample[86]", "in_sample[87]", "in_sample[112]", "in_sample[113]", "in_sample[114]", "in_sample[115]", "in_sample[116]", "in_sample[117]", "in_sample[118]", "in_sample[119]"]
+reason = "htrans[0] only tells SEQ from NONSEQ, and hwdata[31:24] is above the widest register; samples 2, 6, 10 and 14 of each block meet only zero taps of the Hilbert filter"
 
 [power]
 mode = "func"
