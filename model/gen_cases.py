@@ -45,6 +45,7 @@ OP_RAW = 0x0C
 OP_WAIT_STREAM = 0x0D
 OP_END = 0x0E
 OP_PART = 0x0F
+OP_TABLE = 0x10
 
 # Reset flags
 RESET_CORE = 1
@@ -60,6 +61,12 @@ XFER_EITHER = 8
 XFER_CUT = 16
 XFER_CONCURRENT = 32
 XFER_TOLERANCE = 64
+XFER_LIVE = 128
+XFER_LATE_DATA = 256
+
+# Table lines
+TABLE_PAIR = 1 << 16
+TABLE_FIRST = 1 << 17
 
 # Gap modes of a block stream
 GAPS_NONE = 0
@@ -166,8 +173,8 @@ class Run:
 
     # register side
 
-    def write(self, address, data, error=False, size=2, queue=False, cut=False, concurrent=False):
-        transfer = ("write", address, data, error, size, cut, concurrent)
+    def write(self, address, data, error=False, size=2, queue=False, cut=False, concurrent=False, late=False):
+        transfer = ("write", address, data, error, size, cut, concurrent, late)
         if queue:
             self.queue.append(transfer)
         else:
@@ -183,9 +190,9 @@ class Run:
 
     def run_transfer(self, transfer, flags):
         if transfer[0] == "write":
-            _, address, data, error, size, cut, concurrent = transfer
+            _, address, data, error, size, cut, concurrent, late = transfer
             flags |= (XFER_ERROR if error else 0) | (XFER_CUT if cut else 0)
-            flags |= XFER_CONCURRENT if concurrent else 0
+            flags |= (XFER_CONCURRENT if concurrent else 0) | (XFER_LATE_DATA if late else 0)
             self.command(OP_WRITE, address, data, flags, size)
             if error or cut:
                 return None
@@ -218,6 +225,40 @@ class Run:
             mask = tolerance
         self.command(OP_READ, address, expect, flags, mask, size)
         return expect
+
+    def status_in_traffic(self, blocks, addresses):
+        """Back-to-back status reads while a gapless stream runs.
+
+        The bench gets the word at the NCO and the slip count after every
+        block of the stream and accepts a read that returns a value from
+        between its address phase and two hclk edges before it completes.
+        Returns the word and the slip count after each block.
+        """
+        self.await_core()
+        if self.pending or self.pending_clear:
+            self.settle()
+        self.apply_pending()
+        values = [(self.model.freq_word, self.model.slip_count)]
+        first = len(self.samples)
+        self.samples.extend(blocks)
+        for block in blocks:
+            self.step_models([block])
+            values.append((self.model.freq_word, self.model.slip_count))
+        for index in range(0, len(values), 2):
+            flags = index | (TABLE_FIRST if index == 0 else 0)
+            second = (0, 0)
+            if index + 1 < len(values):
+                flags |= TABLE_PAIR
+                second = values[index + 1]
+            self.command(OP_TABLE, flags, values[index][0], values[index][1], second[0], second[1])
+        self.command(OP_BLOCKS, first, len(blocks), GAPS_NONE, 0, 1)
+        for number, address in enumerate(addresses):
+            flags = XFER_WAITS | XFER_CONCURRENT | XFER_LIVE
+            if number < len(addresses) - 1:
+                flags |= XFER_QUEUE
+            self.command(OP_READ, address, 0, flags, 0xFFFFFFFF, 2)
+        self.wait_stream()
+        return values
 
     def flush(self):
         queue = self.queue
@@ -623,7 +664,7 @@ def config():
     variants = ((gains, -1), (gains, 1), (word, -1), (word, 1))
     run = Run("config", variants=variants)
     start(run)
-    data = signal(640, seed=71, offset=30000, phase_steps=1.0, noise=2.0)
+    data = signal(760, seed=71, offset=30000, phase_steps=1.0, noise=2.0)
     position = 0
 
     def advance(minimum):
@@ -663,6 +704,11 @@ def config():
     run.write(KP, 0x1000)
     advance(70)
     run.write(KI, 0x0020)
+    advance(70)
+
+    run.part("KI with bit 10 set in the closed loop")
+    run.write(KI, 0x0420)
+    run.read(KI)
     run.blocks(data[position:])
     run.check_outputs()
     run.read(FREQ_WORD)
@@ -687,6 +733,37 @@ def ahb():
     for address in (FREQ_WORD, SLIP_COUNT, INFO):
         run.read(address)
     run.read(STATUS, expect=0x1)
+
+    run.part("walking ones, walking zeros and random values in every configuration register")
+    rng = random.Random(83)
+    for address, (_, mask) in CONFIG_FIELDS.items():
+        width = mask.bit_length()
+        values = [1 << bit for bit in range(width)]
+        values += [0xFFFFFFFF ^ (1 << bit) for bit in range(width)]
+        values += [rng.getrandbits(32) for _ in range(4)]
+        # Read each value in the write's data phase and again from the register
+        for first in range(0, len(values), 10):
+            for value in values[first:first + 10]:
+                run.write(address, value, queue=True)
+                run.read(address, queue=True)
+                run.read(address, queue=True)
+            run.go()
+    for address, (field, _) in CONFIG_FIELDS.items():
+        run.write(address, getattr(RESET_CONFIG, field), queue=True)
+        run.read(address, queue=True)
+    run.go()
+
+    run.part("write data that settles after the falling edge of hclk")
+    for address in CONFIG_FIELDS:
+        value = rng.getrandbits(32) | 1
+        run.write(address, value, queue=True, late=True)
+        run.read(address, queue=True)
+        run.read(address, queue=True)
+    run.go()
+    for address, (field, _) in CONFIG_FIELDS.items():
+        run.write(address, getattr(RESET_CONFIG, field), queue=True, late=True)
+        run.read(address, queue=True)
+    run.go()
 
     run.part("ERROR for unmapped, misaligned and wrong-size accesses")
     for address in (0x024, 0x028, 0x100, 0x800, 0xFFC):
@@ -741,6 +818,11 @@ def ahb():
     run.read(FREQ_WORD, queue=True)
     run.read(SLIP_COUNT, queue=True)
     run.read(STATUS, expect=0x1, queue=True)
+    run.go()
+    for address, value in ((FREQ_INIT, 0x003000), (KP, 0x0400), (KI, 0x0008), (CTRL, 1), (SLIP_CLEAR, 1)):
+        run.write(address, value, queue=True)
+    run.read(SLIP_COUNT, queue=True)
+    run.read(FREQ_WORD, queue=True)
     run.go()
     run.blocks(signal(40, seed=82, offset=0x3000, noise=2.0))
     run.check_outputs()
@@ -799,6 +881,21 @@ def slips():
     run.write(SLIP_CLEAR, 1)
     run.read(SLIP_COUNT, expect=0)
     run.read(SLIP_CLEAR, expect=0)
+    run.check_outputs()
+
+    run.part("back-to-back status reads while the word and the count change")
+    run.write(KP, 0x0400)
+    run.reset(core=True, fabric=False)
+    data = signal(600, seed=96, offset=f_init + 60000, phase_steps=1.0, noise=2.0)
+    run.blocks(data[:120])
+    values = run.status_in_traffic(data[120:], [FREQ_WORD, FREQ_WORD, SLIP_COUNT] * 8)
+    changes = sum(1 for a, b in zip(values, values[1:]) if a[0] != b[0])
+    slips = values[-1][1] - values[0][1]
+    if changes < len(values) // 2 or slips < 20:
+        raise ValueError(f"slips: the word changes at {changes} of {len(values) - 1} blocks, {slips} slips")
+    print(f"slips: the word changes at {changes} of {len(values) - 1} blocks, {slips} slips during the reads")
+    run.read(FREQ_WORD)
+    run.read(SLIP_COUNT)
     run.check_outputs()
     run.finish()
     return run

@@ -21,6 +21,7 @@ module pincer_cpr_tb;
   localparam int OP_WAIT_STREAM = 8'h0D;
   localparam int OP_END = 8'h0E;
   localparam int OP_PART = 8'h0F;
+  localparam int OP_TABLE = 8'h10;
 
   localparam int RESET_CORE = 1;
   localparam int RESET_FABRIC = 2;
@@ -34,6 +35,8 @@ module pincer_cpr_tb;
   localparam int XFER_CUT = 16;
   localparam int XFER_CONCURRENT = 32;
   localparam int XFER_TOLERANCE = 64;
+  localparam int XFER_LIVE = 128;
+  localparam int XFER_LATE_DATA = 256;
 
   localparam int GAPS_FIXED = 1;
   localparam int GAPS_RANDOM = 2;
@@ -42,6 +45,7 @@ module pincer_cpr_tb;
   localparam int MAX_BLOCKS = 4096;
   localparam int MAX_OUTPUTS = 4096;
   localparam int MAX_QUEUE = 32;
+  localparam int MAX_TABLE = 1024;
   localparam int LOG_DEPTH = 1024;
 
   // Latency from a block on the port to its output seen at a clk edge
@@ -50,12 +54,20 @@ module pincer_cpr_tb;
   localparam int MIN_CORE_RESET_CLK = 16;
   localparam int MIN_RESET_HCLK = 4;
   localparam int MAX_WAIT_STATES = 200;
+  localparam int STATUS_WAITS_MIN = 4;
+  localparam int STATUS_WAITS_MAX = 24;
+  localparam logic [11:0] ADDR_SLIP_COUNT = 12'h014;
   localparam real HCLK_PERIOD = 2.5;
   localparam real HCLK_PHASE = 0.377;
 
   // Every bench input changes this long after the edge of its clock, so
   // that no drive races the sampling edge in any simulator.
   localparam real DRIVE_DELAY = 0.1;
+
+  // Late write data turns from its inverse to its value this long after the
+  // edge, past the falling edge of hclk, so that a register that took
+  // hwdata before the end of the data phase would store the inverse.
+  localparam real LATE_DATA_DELAY = 1.8;
 
   // Case data
   logic [191:0] commands [MAX_COMMANDS];
@@ -218,6 +230,63 @@ module pincer_cpr_tb;
     repeat (cycles) @(posedge clk);
   endtask
 
+  // Accepted blocks
+  // The stages advance one edge after the input register takes a valid
+  // block, so the count lags in_valid by two edges.
+  int          advances;
+  bit          valid_taken;
+  int          table_base;
+  int          table_count;
+  logic [23:0] table_word [MAX_TABLE];
+  logic [15:0] table_slips [MAX_TABLE];
+
+  always @(posedge clk) begin
+    valid_taken <= in_valid;
+    if (valid_taken) begin
+      advances <= advances + 1;
+    end
+  end
+
+  // Word and slip count after a given number of blocks of the table
+  function automatic logic [31:0] table_value(input logic [11:0] address, input int index);
+    int entry;
+    entry = index;
+    if (entry >= table_count) begin
+      entry = table_count - 1;
+    end
+    if (entry < 0) begin
+      entry = 0;
+    end
+    if (address == ADDR_SLIP_COUNT) begin
+      return {16'h0000, table_slips[entry]};
+    end
+    return {8'h00, table_word[entry]};
+  endfunction
+
+  task automatic load_table(input logic [191:0] line);
+    int index;
+    index = int'(line[143:128]);
+    if (line[145]) begin
+      wait_stream();
+      idle_clk(2);
+      #(DRIVE_DELAY);
+      table_base = advances;
+      table_count = 0;
+    end
+    if (index + 1 >= MAX_TABLE) begin
+      fail("table of words beyond the bench array");
+      return;
+    end
+    table_word[index] = line[119:96];
+    table_slips[index] = line[79:64];
+    table_count = index + 1;
+    if (line[144]) begin
+      table_word[index + 1] = line[55:32];
+      table_slips[index + 1] = line[15:0];
+      table_count = index + 2;
+    end
+  endtask
+
   // Output monitor
   int          out_index;
   bit          monitor_on;
@@ -336,6 +405,13 @@ module pincer_cpr_tb;
   end
 
   // AHB-Lite master
+  int          status_reads;
+  int          status_waits_low;
+  int          status_waits_high;
+  int          live_reads;
+  int          live_telling;
+  int          ahb_advances [3];
+  int          q_first_advance [MAX_QUEUE];
   bit          q_write [MAX_QUEUE];
   logic [11:0] q_address [MAX_QUEUE];
   logic [31:0] q_data [MAX_QUEUE];
@@ -391,6 +467,45 @@ module pincer_cpr_tb;
     return $sformatf("%s 0x%03h", kind, q_address[index]);
   endfunction
 
+  // Check a status read made while blocks flow
+  // The value must be one that the core held between the address phase and
+  // two hclk edges before the read completes, because the acknowledge needs
+  // two synchronizer edges after the capture. A capture late enough to fall
+  // in those two cycles is counted as told apart when its value differs from
+  // every allowed one.
+  task automatic check_live(input int index, input logic [31:0] data);
+    int first;
+    int last;
+    int latest;
+    bit found;
+    bit telling;
+    first = q_first_advance[index] - table_base;
+    last = ahb_advances[2] - table_base;
+    latest = ahb_advances[1] - table_base;
+    found = 1'b0;
+    for (int step = first; step <= last; step++) begin
+      if (data == table_value(q_address[index], step)) begin
+        found = 1'b1;
+      end
+    end
+    if (!found) begin
+      fail($sformatf("%s in mid-traffic: read %h, held by the core after none of blocks %0d to %0d",
+                     transfer_name(index), data, first, last));
+    end
+    telling = latest > last;
+    for (int late = last + 1; late <= latest; late++) begin
+      for (int step = first; step <= last; step++) begin
+        if (table_value(q_address[index], late) == table_value(q_address[index], step)) begin
+          telling = 1'b0;
+        end
+      end
+    end
+    live_reads++;
+    if (telling) begin
+      live_telling++;
+    end
+  endtask
+
   task automatic complete(input int index, input bit error, input logic [31:0] data, input int waits,
                           input bit error_first);
     int flags;
@@ -406,6 +521,10 @@ module pincer_cpr_tb;
       else begin
         data_ok = ((data ^ q_data[index]) & q_mask[index]) == 32'h0;
       end
+    end
+    if ((flags & XFER_LIVE) && !error) begin
+      check_live(index, data);
+      data_ok = 1'b1;
     end
     last_outcome = {transfer_name(index), " completed"};
     if (error) begin
@@ -438,6 +557,15 @@ module pincer_cpr_tb;
       if (!(flags & XFER_WAITS) && waits != 0) begin
         fail($sformatf("%s: %0d wait states", transfer_name(index), waits));
       end
+      if ((flags & XFER_WAITS) && !error) begin
+        status_waits_low = status_reads == 0 || waits < status_waits_low ? waits : status_waits_low;
+        status_waits_high = waits > status_waits_high ? waits : status_waits_high;
+        status_reads++;
+      end
+      if ((flags & XFER_WAITS) && !error && (waits < STATUS_WAITS_MIN || waits > STATUS_WAITS_MAX)) begin
+        fail($sformatf("%s: %0d wait states, allowed %0d to %0d", transfer_name(index), waits,
+                       STATUS_WAITS_MIN, STATUS_WAITS_MAX));
+      end
     end
   endtask
 
@@ -461,6 +589,7 @@ module pincer_cpr_tb;
     data_index = -1;
     waits = 0;
     error_first = 1'b0;
+    ahb_advances = '{advances, advances, advances};
     drive_address(0);
     -> ahb_started;
     busy = q_count > 0;
@@ -469,6 +598,9 @@ module pincer_cpr_tb;
       ready = hreadyout;
       response = hresp;
       data = hrdata;
+      ahb_advances[2] = ahb_advances[1];
+      ahb_advances[1] = ahb_advances[0];
+      ahb_advances[0] = advances;
       if (!hresetn) begin
         #(DRIVE_DELAY);
         last_outcome = "the transfers were cut short by hresetn";
@@ -502,8 +634,20 @@ module pincer_cpr_tb;
       #(DRIVE_DELAY);
       if (address_index < q_count) begin
         data_index = address_index;
+        q_first_advance[data_index] = ahb_advances[0];
         address_index++;
         hwdata = q_write[data_index] ? q_data[data_index] : 32'h0;
+        if (q_write[data_index] && (q_flags[data_index] & XFER_LATE_DATA)) begin
+          hwdata = ~q_data[data_index];
+          fork
+            begin
+              logic [31:0] late_value;
+              late_value = q_data[data_index];
+              #(LATE_DATA_DELAY - DRIVE_DELAY);
+              hwdata = late_value;
+            end
+          join_none
+        end
         data_phase = 1'b1;
         data_read = !q_write[data_index];
         drive_address(address_index);
@@ -684,6 +828,17 @@ module pincer_cpr_tb;
     wait_stream();
   endtask
 
+  // A table with no read that tells a late capture has lost its point.
+  task automatic report_live();
+    $display("%s: %0d status reads in mid-traffic, %0d of them would fail on a late capture", test_name,
+             live_reads, live_telling);
+    if (live_telling == 0) begin
+      fail("no status read in mid-traffic tells a late capture");
+    end
+    live_reads = 0;
+    live_telling = 0;
+  endtask
+
   // Commands
   task automatic run_command(input logic [191:0] line);
     int op;
@@ -780,7 +935,13 @@ module pincer_cpr_tb;
         wait_stream();
       end
       OP_PART: begin
+        if (live_reads > 0) begin
+          report_live();
+        end
         $display("%s: part %0d at %0t", test_name, a, $realtime);
+      end
+      OP_TABLE: begin
+        load_table(line);
       end
       default: begin
         fail($sformatf("unknown command %0h", op));
@@ -836,6 +997,15 @@ module pincer_cpr_tb;
     hreset_seen = 1'b0;
     q_count = 0;
     progress = 0;
+    advances = 0;
+    valid_taken = 1'b0;
+    table_base = 0;
+    table_count = 0;
+    live_reads = 0;
+    live_telling = 0;
+    status_reads = 0;
+    status_waits_low = 0;
+    status_waits_high = 0;
     for (int index = 0; index < LOG_DEPTH; index++) begin
       present_log[index] = -1;
     end
@@ -875,6 +1045,13 @@ module pincer_cpr_tb;
 
     wait_stream();
     idle_clk(4);
+    if (live_reads > 0) begin
+      report_live();
+    end
+    if (status_reads > 0) begin
+      $display("%s: %0d status reads with %0d to %0d wait states", test_name, status_reads, status_waits_low,
+               status_waits_high);
+    end
     if (out_index != expected_count) begin
       fail($sformatf("%0d blocks out, expected %0d", out_index, expected_count));
     end
