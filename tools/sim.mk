@@ -6,7 +6,8 @@ BENCH_PERIOD := +period_ns=0.941
 BENCH_SEED ?= 1
 BENCH_JOBS ?= 8
 BENCH_MODELS := sim/fakeregfile_32x46.sv sim/ICGx1_ASAP7_75t_L.sv
-BENCH_SOURCES := $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"]))') \
+DESIGN_FILES := $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"]))')
+BENCH_SOURCES := $(DESIGN_FILES) \
 	$(BENCH_MODELS) \
 	$(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["bench"]["files"]))')
 BENCH_CASES := $(wildcard tests/cases/*.hex)
@@ -15,7 +16,7 @@ VERILATOR_OPTIONS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIME
 # Poppy starts from X, and the random_start run from a random state.
 POPPY_RANDOM := --two-state=random:$(BENCH_SEED) --two-state-module pincer_cpr
 
-.PHONY: cases bench-sim bench-verilator
+.PHONY: cases bench-sim bench-verilator xcheck
 
 cases:
 	python3 model/gen_cases.py
@@ -67,3 +68,22 @@ bench-sim: $(BENCH_DIR)/files.f $(BENCH_DIR)/runs.txt $(BENCH_CASES)
 		fi; \
 	done < $(BENCH_DIR)/runs.txt; \
 	exit $$failed
+
+# Four-state check that no output or control state is unknown after reset
+# XCHECK_RTL points the check at another copy of the RTL, to see it fail.
+XCHECK_DIR ?= build/xcheck
+XCHECK_RTL ?= rtl
+XCHECK_SOURCES = $(patsubst rtl/%,$(XCHECK_RTL)/%,$(DESIGN_FILES)) $(BENCH_MODELS) tb/xcheck_tb.sv
+
+xcheck: $(DESIGN_FILES) $(BENCH_MODELS) tb/xcheck_tb.sv
+	mkdir -p $(XCHECK_DIR)
+	printf '%s\n' $(XCHECK_SOURCES) > $(XCHECK_DIR)/files.f
+	@if poppy sim -f $(XCHECK_DIR)/files.f --top xcheck_tb > $(XCHECK_DIR)/xcheck.log 2>&1 && \
+		grep -qx 'XCHECK PASS' $(XCHECK_DIR)/xcheck.log; then \
+		grep '^xcheck:' $(XCHECK_DIR)/xcheck.log; \
+		echo "xcheck PASS"; \
+	else \
+		grep '^xcheck:\|^ERROR' $(XCHECK_DIR)/xcheck.log; \
+		echo "xcheck FAIL ($(XCHECK_DIR)/xcheck.log)"; \
+		exit 1; \
+	fi
