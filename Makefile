@@ -12,7 +12,7 @@ SIGNOFF_CONFIG := signoff/pincer_cpr.toml
 SIGNOFF_OUT := build/signoff_runs
 SIGNOFF_CORES ?= 8
 
-.PHONY: all bench ci ci-function ci-flow ci-equiv ci-early ci-checks checks signoff
+.PHONY: all bench ci ci-function ci-flow ci-equiv ci-early ci-checks signoff
 
 # Build the layout as far as the flow goes
 all: flow-detail flow-picture
@@ -52,3 +52,21 @@ ci-checks: ci-function flow-detail
 	! python3 scripts/check_floorplan.py --settings flow/settings.tcl \
 	  --floorplan tests/cases/floorplan_bad/bad.def --placed tests/cases/floorplan_bad/bad.def > /dev/null
 	@echo "checks: own checks passed and rejected their bad inputs"
+
+# Rebuild to GDS and the hand-off views, then run the whole sign-off and the own scripts
+# The own scripts run even when the sign-off fails, and the target fails if either did.
+signoff: flow-gds handoff
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/full || status=1; \
+	$(MAKE) signoff-scripts || status=1; \
+	exit $$status
+
+.PHONY: signoff-scripts
+signoff-scripts:
+	python3 scripts/check_floorplan.py --settings flow/settings.tcl \
+	  --floorplan $(FLOW_DIR)/2_floorplan.def --placed $(FLOW_DIR)/final/pincer_cpr.def
+	python3 scripts/check_slvt.py $(FLOW_DIR)/final/pincer_cpr.def
+	python3 scripts/check_latency.py $(SIGNOFF_OUT)/full/report.json
+	$(MAKE) scan-shift NETLIST=$(FLOW_DIR)/final/pincer_cpr.v
+	$(MAKE) xcheck
+	@echo "signoff-scripts: every own script passed"
