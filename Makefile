@@ -14,8 +14,8 @@ SIGNOFF_CORES ?= 8
 
 .PHONY: all bench ci ci-function ci-flow ci-equiv ci-early ci-checks signoff
 
-# Build the layout as far as the flow goes
-all: flow-detail flow-picture
+# Build the layout to GDS, its pictures and the hand-off views
+all: flow-gds flow-picture flow-routed-picture handoff
 
 # Run the testbench in both simulators
 bench: bench-verilator bench-sim

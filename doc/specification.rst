@@ -390,9 +390,12 @@ and its gate opens only for a block that leaves, so the outputs hold steady
 through a reset. In ``shift`` mode
 ``test_mode`` forces every gate open.
 
-The macros' clock pins hang on the register tree. They may be clocked up to
-about 60 ps late to save hold buffers on their inputs, because their read
-path has about 600 ps to spare.
+The macros' clock pins hang on the register tree. Each macro has its own
+leaf buffer, fed from the level above the flip-flop leaves, which puts its
+clock pin about 40 ps after the latest flip-flop. A late macro clock makes
+hold on the macro inputs harder, not easier, so those inputs get hold
+buffers. An early one would save them at the cost of setup on the read
+path, which has about 600 ps to spare.
 
 Resets
 ------
@@ -523,7 +526,9 @@ The estimate is about 55 mW at TT: 27 mW in the 18 macros at 1.5 mW each,
 17 mW of clock and flip-flops and 11 mW of logic. M1 and M2 carry the rails,
 M5 straps run over every macro at a pitch of 5.4 um or less so that each
 macro's M4 supply stripes reach the grid, M6 crosses them, and M8 and M9
-form the main grid, whose M9 straps are the block's supply pins. Static IR
+form the main grid, whose M9 straps are the block's supply pins. Each macro
+draws about 7 mW in the sign-off's power figure, so its own M5 straps lie at
+a 1.08 um pitch and reach M8 through via stacks. Static IR
 drop is at most 2% per rail within the block. Flip-flops and the clock tree
 use LVT; SLVT is for combinational cells on critical paths, at most 28% of
 all cells.

@@ -124,9 +124,29 @@ set macro_height [expr {[$macro_master_obj getHeight] / double($dbu)}]
 set lane_left [expr {$core_margin + $west_strip_width}]
 set column_pitch [expr {($keepout_left - $lane_left) / $columns}]
 puts [format "flow: %d lane columns of %.2f um from x %.2f to %.2f" $columns $column_pitch $lane_left $keepout_left]
-set north_y [expr {$core_top - $macro_height}]
-set north_y [expr {floor($north_y / $row_height) * $row_height}]
-set south_y $core_margin
+
+# Find where a macro must stand for its pins to lie on the pin layer's tracks
+# The pins keep a 48 nm pitch inside the macro, and a macro on the row grid puts them between tracks,
+# where the router finds no way in. The macro moves to the next such place in the given direction.
+set pin_grid [$block findTrackGrid [$tech findLayer $pin_layer_horizontal]]
+lassign [$pin_grid getGridPatternY 0] track_origin track_count track_step
+foreach mterm [$macro_master_obj getMTerms] {
+  if {[$mterm getSigType] eq "SIGNAL"} {
+    set pin_box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+    break
+  }
+}
+set pin_center [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+proc on_track {y orient direction} {
+  global dbu macro_master_obj pin_center track_origin track_step
+  set offset [expr {$orient eq "MX" ? [$macro_master_obj getHeight] - $pin_center : $pin_center}]
+  set pin [expr {round($y * $dbu) + $offset - $track_origin}]
+  set tracks [expr {$direction eq "up" ? ($pin + $track_step - 1) / $track_step : $pin / $track_step}]
+  return [expr {($track_origin + $tracks * $track_step - $offset) / double($dbu)}]
+}
+
+set north_y [on_track [expr {$core_top - $macro_height}] [dict get $macro_orientation north] down]
+set south_y [on_track $core_margin [dict get $macro_orientation south] up]
 set placed_macros {}
 foreach lane $lanes {
   set column [expr {$lane % $columns}]
@@ -146,7 +166,7 @@ foreach lane $lanes {
 # Place the symbol delay memories side by side in the east strip, pins west
 set east_x [expr {$keepout_left + $macro_pin_channel + $macro_halo}]
 set east_y [expr {$keepout_height + ($core_top - $keepout_height - $macro_height) / 2}]
-set east_y [expr {round($east_y / $row_height) * $row_height}]
+set east_y [on_track $east_y [dict get $macro_orientation east] down]
 foreach index [lsort -integer [dict keys $delays]] {
   set x [expr {round($east_x / $site_width) * $site_width}]
   place_macro -macro_name [[dict get $delays $index] getName] -location [list $x $east_y] \
@@ -229,12 +249,12 @@ foreach {layer strap} [list M5 $m5_strap M6 $m6_strap M8 $m8_strap M9 $m9_strap]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $cut_pitch_m5_m8
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $cut_pitch_m5_m8 -max_rows $stack_max_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
 # Macro grid
-# Each register file gets its own M5 straps over its M4 supply stripes, joined to the core's M6. Its halo
-# is narrower than the rows' so that the core straps still reach the rails next to the macro.
+# Each register file gets its own M5 straps over its M4 supply stripes, joined to the core's M6 and M8.
+# Its halo is narrower than the rows' so that the core straps still reach the rails next to the macro.
 define_pdn_grid -name macros -macro -cells $macro_master -voltage_domains CORE \
   -halo [list $macro_grid_halo $macro_grid_halo $macro_grid_halo $macro_grid_halo]
 add_pdn_stripe -grid macros -layer M5 -width [dict get $macro_m5_strap width] \
@@ -242,6 +262,7 @@ add_pdn_stripe -grid macros -layer M5 -width [dict get $macro_m5_strap width] \
   -offset [dict get $macro_m5_strap offset]
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch $cut_pitch_m5_m8 -max_rows $stack_max_rows
 
 pdngen
 

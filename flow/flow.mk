@@ -1,4 +1,4 @@
-# Flow stages through detailed placement
+# Flow stages
 
 # The top Makefile includes this file and tools/flow.mk, which names the tools and their options.
 TOP ?= pincer_cpr
@@ -27,7 +27,8 @@ define by_content
 	fi
 endef
 
-.PHONY: flow-synth flow-floorplan flow-place flow-repair flow-detail flow-picture FORCE
+.PHONY: flow-synth flow-floorplan flow-place flow-repair flow-detail flow-cts flow-route flow-finish \
+  flow-gds flow-picture flow-routed-picture FORCE
 FORCE:
 
 flow-synth: $(FLOW_DIR)/synth.sha256
@@ -53,6 +54,24 @@ flow-detail: $(FLOW_DIR)/5_detail.sha256
 $(FLOW_DIR)/5_detail.sha256: $(FLOW_DIR)/4_repair.sha256 flow/5_detail.tcl $(FLOW_COMMON) FORCE
 	$(call by_content,5_detail,$(filter-out FORCE,$^),FLOW_DIR=$(FLOW_DIR) $(PNR_RUN) flow/5_detail.tcl,$(FLOW_DIR)/5_detail.def)
 
+flow-cts: $(FLOW_DIR)/6_cts.sha256
+$(FLOW_DIR)/6_cts.sha256: $(FLOW_DIR)/5_detail.sha256 flow/6_cts.tcl $(FLOW_COMMON) FORCE
+	$(call by_content,6_cts,$(filter-out FORCE,$^),FLOW_DIR=$(FLOW_DIR) $(PNR_RUN) flow/6_cts.tcl,$(FLOW_DIR)/6_cts.def)
+
+flow-route: $(FLOW_DIR)/7_route.sha256
+$(FLOW_DIR)/7_route.sha256: $(FLOW_DIR)/6_cts.sha256 flow/7_route.tcl $(FLOW_COMMON) FORCE
+	$(call by_content,7_route,$(filter-out FORCE,$^),FLOW_DIR=$(FLOW_DIR) $(PNR_RUN) flow/7_route.tcl,$(FLOW_DIR)/7_route.def)
+
+flow-finish: $(FLOW_DIR)/8_finish.sha256
+$(FLOW_DIR)/8_finish.sha256: $(FLOW_DIR)/7_route.sha256 flow/8_finish.tcl $(FLOW_COMMON) FORCE
+	$(call by_content,8_finish,$(filter-out FORCE,$^),FLOW_DIR=$(FLOW_DIR) $(PNR_RUN) flow/8_finish.tcl,$(FLOW_DIR)/final/$(TOP).def)
+
+# Merge the cell layouts into the final DEF; the register file has no layout and stays empty
+flow-gds: $(FLOW_DIR)/gds.sha256
+$(FLOW_DIR)/gds.sha256: $(FLOW_DIR)/8_finish.sha256 flow/gds_merge.py FORCE
+	$(call by_content,gds,$(filter-out FORCE,$^),klayout -zz -r flow/gds_merge.py \
+	  -rd def_file=$(FLOW_DIR)/final/$(TOP).def -rd gds=$(FLOW_DIR)/final/$(TOP).gds -rd top=$(TOP),$(FLOW_DIR)/final/$(TOP).gds)
+
 # Check the floorplan and the placement against the floorplan targets
 .PHONY: flow-check
 flow-check: $(FLOW_DIR)/5_detail.sha256
@@ -64,3 +83,30 @@ flow-picture: $(FLOW_DIR)/5_detail.sha256
 	PICTURE_DEF=$(FLOW_DIR)/5_detail.def PICTURE_PNG=$(FLOW_DIR)/placed_full.png PICTURE_RESOLUTION=0.2 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1
 	python3 scripts/png_palette.py $(FLOW_DIR)/placed_full.png $(PLACED_PICTURE)
+
+# Draw the routed layout
+ROUTED_PICTURE ?= $(FLOW_DIR)/routed.png
+flow-routed-picture: $(FLOW_DIR)/8_finish.sha256
+	PICTURE_DEF=$(FLOW_DIR)/final/$(TOP).def PICTURE_PNG=$(FLOW_DIR)/routed_full.png PICTURE_RESOLUTION=0.2 PICTURE_WIRES=1 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(FLOW_DIR)/logs/routed_picture.log 2>&1
+	python3 scripts/png_palette.py $(FLOW_DIR)/routed_full.png $(ROUTED_PICTURE)
+
+# Views for chip integration
+# Each timing model and each mode's constraints are written in a session of their own.
+HANDOFF_DIR ?= build/handoff
+HANDOFF_SESSIONS := abstract:slow model:slow model:fast func:slow shift:slow
+.PHONY: handoff
+handoff: $(FLOW_DIR)/gds.sha256
+	@rm -rf $(HANDOFF_DIR)
+	@mkdir -p $(HANDOFF_DIR) $(FLOW_DIR)/logs
+	cp $(FLOW_DIR)/final/$(TOP).gds $(FLOW_DIR)/final/$(TOP).v $(HANDOFF_DIR)/
+	@for session in $(HANDOFF_SESSIONS); do \
+	  view=$${session%%:*}; corner=$${session##*:}; \
+	  echo "handoff: $$view at the $$corner corner"; \
+	  if ! FLOW_DIR=$(FLOW_DIR) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_VIEW=$$view HANDOFF_CORNER=$$corner \
+	    $(PNR_RUN) flow/handoff.tcl > $(FLOW_DIR)/logs/handoff_$${view}_$$corner.log 2>&1; then \
+	    tail -n 20 $(FLOW_DIR)/logs/handoff_$${view}_$$corner.log; exit 1; \
+	  fi; \
+	done
+	@rm -f $(HANDOFF_DIR)/func_without_drivers.sdc
+	@ls $(HANDOFF_DIR)

@@ -56,11 +56,39 @@ proc read_constraints {sdc} {
 }
 
 # Stop on an endpoint that no constraint reaches
+# An input port that the logic never reads counts as an endpoint of its own once the port budgets take a
+# reference pin after the tree. Such ports are named and passed over; every other endpoint stops the flow.
 proc check_constrained {} {
   utl::teeStringBegin
   check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
   set text [utl::teeStringEnd]
-  if {[regexp -nocase -line {^(\[WARNING[^]]*\] )?Warning} $text]} {
+  set block [ord::get_db_block]
+  set unread {}
+  set open 0
+  foreach line [split $text "\n"] {
+    if {[regexp -nocase {^(\[WARNING[^]]*\] )?Warning: There are \d+ unconstrained endpoints} $line]} {
+      continue
+    }
+    if {[regexp -nocase {^(\[WARNING[^]]*\] )?Warning} $line]} {
+      incr open
+      continue
+    }
+    set name [string trim $line]
+    if {$name eq "" || [string first " " $name] >= 0} {
+      continue
+    }
+    set bterm [$block findBTerm $name]
+    if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT" &&
+        ([$bterm getNet] eq "NULL" || [llength [[$bterm getNet] getITerms]] == 0)} {
+      lappend unread $name
+    } else {
+      incr open
+    }
+  }
+  if {[llength $unread]} {
+    puts "flow: [llength $unread] input ports are read by no cell: $unread"
+  }
+  if {$open} {
     error "flow: the constraints leave paths open"
   }
 }

@@ -20,5 +20,6 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-# Draw the cells as outlines, without their metal
-save_image -resolution $::env(PICTURE_RESOLUTION) -display_option {Layers/* false} $image
+# Draw the cells as outlines, and the signal wires if asked
+set wires [expr {[info exists ::env(PICTURE_WIRES)] && $::env(PICTURE_WIRES)}]
+save_image -resolution $::env(PICTURE_RESOLUTION) -display_option [list Layers/* $wires] $image

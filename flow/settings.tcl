@@ -13,6 +13,7 @@ set macro_lef $platform/lef/$macro_master.lef
 set macro_lib $lib_dir/$macro_master.lib
 set site asap7sc7p5t
 set rc_script $platform/setRC.tcl
+set rcx_rules $platform/rcx_patterns.rules
 set tracks_script $platform/openRoad/make_tracks.tcl
 
 # Corners: setup at SS, hold at SS and FF
@@ -58,11 +59,17 @@ set tap_distance 25
 set rail_width 0.018
 set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
-set m8_strap {width 1.6 spacing 3.8 pitch 10.8 offset 2.5}
+# Both M8 straps of a pitch lie in the 4.7 um gap between two M6 pairs, so that no M5 to M8 stack meets
+# an M6 strap.
+set m8_strap {width 1.4 spacing 1.3 pitch 5.4 offset 4.94}
 set m9_strap {width 1.6 spacing 1.6 pitch 10.8 offset 2.0}
-set macro_m5_strap {width 0.12 spacing 0.72 pitch 2.7 offset 0.6}
+# Each register file draws about 7 mW, so its straps are dense and wide and reach M8 directly.
+set macro_m5_strap {width 0.216 spacing 0.324 pitch 1.08 offset 0.3}
 set cut_pitch_m5_m8 0.078
 set cut_pitch_m8_m9 0.114
+# Seven rows keep the M6 pad of a stack under M6's 0.64 um width limit, and the V6 and V7 arrays of
+# equal length, so that the end cuts of V7 keep their enclosure.
+set stack_max_rows 7
 set supply_pin_layer M9
 
 # Scan
@@ -86,3 +93,21 @@ set max_utilization 80
 # Detailed placement
 set max_displacement {60 20}
 set route_adjustment 0.25
+
+# Clock tree
+# Clock wires are estimated on M5, the middle of the clock layers, since the platform's default is three
+# times as resistive. The skew bound also keeps the registers at the ports near the mean arrival.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_wire_layer M5
+set macro_clock_buffer BUFx8_ASAP7_75t_L
+set clock_max_skew 25
+set clock_max_slew 55
+set hold_margin 10
+
+# Fill
+# Plain fillers only, since decap cells placed after routing can break the spacing to wires. Each
+# threshold voltage has its own, so that a filler continues the implant of its neighbours.
+set fill_cells {}
+foreach vt {L R SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}

@@ -5,3 +5,8 @@ taps_under_blockage,taps_in_pin_channel.rst,detailed placement,,,,,,,,taps under
 place_first,place_first.rst,detailed placement,-135.3,-265.5,-9.4,,,8820,46952,hresetn to hresp; ideal clocks
 place_registered_response,place_first.rst,detailed placement,16.4,0.0,-7.5,0,,8577,45265,ideal clocks; worst lane[5] bank read to pair_23
 phases_choice,phases_choice.rst,synthesis,,,,,,7435.9,42766,PHASES 16 kept; 12 and 20 from trial syntheses
+cts_macros_on_leaves,macro_clock_buffers.rst,clock tree,15.8,0.0,10.0,,,,,macro clock pins on flop leaves; clock slew 166 ps; 3181 hold buffers
+cts_macro_leaf_buffers,macro_clock_buffers.rst,clock tree,22.4,0.0,9.3,,,8751,,a leaf buffer for each macro; 1880 hold buffers
+route_macro_pins_off_track,macro_pins_on_tracks.rst,global route,10.9,0.0,10.1,0,,8815,,DRT-0073: no access to the 2508 macro pins between M4 tracks
+route_first_signoff,route_first.rst,sign-off,23.0,0.0,8.0,0,146,8815,48137,SIGNOFF FAIL: IR drop 9.52 %; M6.W.2 and V7.M7.EN.1 in the grid stacks; unread inputs and rst_n at clock gate enables
+grid_macro_stacks_signoff,power_grid_ir.rst,sign-off,21.8,0.0,8.4,0,0,8884,48751,SIGNOFF PASS; IR drop 0.99 %; hold slack at FF

@@ -1,0 +1,42 @@
+# Views for chip integration, one corner or one mode a session
+
+source [file join [file dirname [info script]] kit.tcl]
+set out_dir $::env(FLOW_DIR)
+set handoff_dir $::env(HANDOFF_DIR)
+set view $::env(HANDOFF_VIEW)
+set corner $::env(HANDOFF_CORNER)
+
+# Load only this corner's libraries
+# With several corners loaded, a timing model can take the slow clock-to-output at the fast corner.
+set corner_codes [dict create $corner [dict get $corner_codes $corner]]
+set code [dict get $corner_codes $corner]
+read_kit
+read_db $out_dir/final/$top.odb
+source $rc_script
+extract_parasitics -for_timing -ext_model_file $rcx_rules
+set ::clock_tree_built 1
+
+if {$view eq "abstract"} {
+  write_abstract_lef -bloat_occupied_layers $handoff_dir/$top.lef
+  puts "flow: wrote the abstract"
+} elseif {$view eq "model"} {
+  # Drop the driving cells from the functional constraints
+  # A timing model would count the port driver into every arc.
+  set text [read [open $main_sdc]]
+  set sdc $handoff_dir/func_without_drivers.sdc
+  set file [open $sdc w]
+  puts $file [regsub -all -line {^set_driving_cell .*$} $text ""]
+  close $file
+  read_constraints $sdc
+  set_propagated_clock [all_clocks]
+
+  write_spef $handoff_dir/${top}_$code.spef
+  write_timing_model -library_name ${top}_$code $handoff_dir/${top}_$code.lib
+  puts "flow: wrote the $code parasitics and timing model"
+} else {
+  # Write the mode's constraints as read on the built tree
+  read_constraints constraints/$view.sdc
+  set_propagated_clock [all_clocks]
+  write_sdc $handoff_dir/$view.sdc
+  puts "flow: wrote the $view constraints"
+}

@@ -1,0 +1,16 @@
+name,figure,value
+pincer_cpr,bench_cycles,2165
+pincer_cpr,bench_symbols_per_cycle,4
+pincer_cpr,cell_area_um2,6928.88
+pincer_cpr,core_area_um2,16769.5
+pincer_cpr,die_area_um2,17916.5
+pincer_cpr,excepted_endpoints,422
+pincer_cpr,exceptions,16
+pincer_cpr,hold_slack_ns,0.00841
+pincer_cpr,max_delays_ns,0.941
+pincer_cpr,period_ns,0.941
+pincer_cpr,power_mw,159.463
+pincer_cpr,setup_slack_ns,0.021788
+pincer_cpr,synth_cells,43079
+pincer_cpr,timed_endpoints,29099
+pincer_cpr,wire_length_um,222788
