@@ -492,8 +492,10 @@ Floorplan
 ---------
 
 The outline is a rectangle about 1.3 times as wide as it is tall, sized from
-the synthesized area at 52% utilization of the core less the keep-out. The
-first estimate is about 146 x 112 um.
+the synthesized area at 52% utilization of the core less the keep-out,
+with every flip-flop counted at its scan flop's size. At the RTL freeze
+(43,097 cells and 7,465 um2 after synthesis, macros included) the die is
+151.85 x 117.99 um and the core 147.53 x 113.67 um.
 
 .. code-block:: text
 
@@ -532,3 +534,12 @@ a 1.08 um pitch and reach M8 through via stacks. Static IR
 drop is at most 2% per rail within the block. Flip-flops and the clock tree
 use LVT; SLVT is for combinational cells on critical paths, at most 28% of
 all cells.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 0060539 (``PHASES = 16``): 43,097 cells and
+7,465 um2 after synthesis, 48,751 cells after routing, and a die of
+151.85 x 117.99 um at 52% utilization of the core less the keep-out. From
+then on an RTL change needs a reason from a report, a review or a failing
+test, written in its commit.

@@ -9,28 +9,35 @@ cycle. A proportional-integral loop steers the NCO, and an AHB-Lite slave on
 the 400 MHz fabric clock holds the loop settings. It is built flat in ASAP7
 with 18 register-file macros.
 
-![Placed layout](runs/img/placed.png)
+![Routed layout](runs/img/routed.png)
 
-The picture shows the placed design (run `place_registered_response`):
-window banks in rows along the north and south edges, the symbol delay
-memories in the east strip, and the empty keep-out at the southeast corner.
+The picture shows the routed design: the M9 and M8 supply straps over the
+whole block, the pins on their edges (samples west, symbols east, AHB-Lite
+north, scan south), and the keep-out at the southeast corner.
 
 ## Targets and results
 
-The design is **not signed off**. Figures come from the runs named; the
-placed figures use ideal clocks and estimated wires.
+The frozen design passes the whole sign-off (`SIGNOFF PASS`, run `full2`,
+recorded in `runs/signoff.csv`). The kit-update ECO has not signed off yet.
+Figures marked with the macro are estimates, because the register file has
+only a typical timing view.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Throughput | 4 symbols per cycle | 4.0 | bench `workload` |
-| Loop latency | at most 40 cycles | 34 | `make ci` (`check_latency.py`) |
-| Core and fabric setup at SS with OCV | slack >= 0 | +17.4 ps (placed, ideal clocks) | flow at d5eba32 |
-| Hold at SS and FF | slack >= 0 | not yet measured after the clock tree | |
-| Utilization at the floorplan | 52% | 51.99% of the core less the keep-out | `place_registered_response` |
-| SLVT share | at most 28% of cells | 22.7% (placed) | flow at d5eba32 |
-| Static IR drop | at most 2% per rail | not yet measured | |
-| Cells | about 52,000 placed | 45,180 after detailed placement, before the clock tree | flow at d5eba32 |
-| Outline | about 1.3:1 | 151.6 x 117.5 um | flow at d5eba32 |
+| Target | Specification | Measured (run `full2`) |
+|---|---|---|
+| Throughput | 4 symbols per cycle | 4.0 (bench `workload`) |
+| Loop latency | at most 40 cycles | 34 (`check_latency.py`) |
+| Core setup at SS, 0.63 V, 100 C, OCV, 28 ps | slack >= 0 | +21.8 ps |
+| Setup in scan shift at SS | slack >= 0 | +590.6 ps |
+| Hold at SS and FF, 8 ps | slack >= 0 | +26.4 ps at SS, +8.4 ps at FF |
+| Port budgets (376 ps in, 424 ps out, 1.25 ns AHB) | met | met (``sdc``, ``slack``) |
+| Clock skew and slew | within the sign-off's bars | 13.8 ps skew, 30.8 ps slew |
+| Utilization at the floorplan | 52% of the core less the keep-out | 51.99% (the sign-off's whole-core figure, with taps: 53.0%) |
+| SLVT share | at most 28% of cells | 12.5% |
+| Static IR drop | at most 2% per rail | 0.99% |
+| Power at TT (workload) | estimate only | 159.5 mW, 127.9 mW of it in the macros (estimate) |
+| DRC, LVS, routing | clean | 0 markers beyond a stock block's, LVS clean, 0 router violations |
+| Cells | about 52,000 placed | 48,751 placed, 43,097 after synthesis |
+| Outline | about 1.3:1 | 151.85 x 117.99 um |
 
 ## Using the repository
 
@@ -42,8 +49,9 @@ platform.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off function checks (lock, design, bench, mutants), the flow through detailed placement with its floorplan check, equivalence of the placed netlist with the RTL, the early sign-off run on the placed design, and the own checks (SLVT share, loop latency), each also shown to reject a bad input |
-| `make` | the layout as far as the flow goes, and its picture |
+| `make ci` | the test command: sign-off function checks (lock, design, bench, coverage, mutants), the flow through detailed placement with its floorplan check, equivalence of the placed netlist with the RTL, the early sign-off run on the placed design, and the own checks (SLVT share, loop latency, scan shift simulation, four-state control check), each also shown to reject a bad input |
+| `make` | the layout to GDS, its pictures and the hand-off views in `build/handoff` (GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode) |
+| `make signoff` | everything from a clean checkout to GDS, then the whole sign-off run and the own scripts on the final layout |
 | `make bench` | every testbench run in Verilator and in the simulator |
 | `make cases` | the test vectors, from the reference model |
 
@@ -60,12 +68,15 @@ rebuilds everything in it from the committed files.
 
 ## Status
 
+The RTL is frozen at commit 0060539. From there on an RTL change needs a
+reason from a report, a review or a failing test, written in its commit.
+
 Closed: the specification, the reference model, the full-size RTL
 (`PHASES = 16`, 18 macros), the self-checking testbench (eleven runs, all
-passing, mutants caught within the sign-off bars), the constraints for both
-modes, and the flow through detailed placement with scan chains stitched,
-which meets the core clock at SS with ideal clocks.
+mutants caught, 99.5% of lines and 98.9% of branches covered), the
+constraints for both modes, scan (eight chains, flushed by the scan shift
+simulation), and the flow to a routed GDS and hand-off views, which passes
+the whole sign-off in both modes at every corner.
 
-Open: the clock tree, routing, GDS, the whole sign-off run and the RTL
-freeze, the hand-off views and the kit-update ECO. Open items stand in
-`signoff/pending` and `tb/pending` where a check has been run and missed.
+Open: the kit-update ECO (the updated kit, the ECO stage and its own
+sign-off). The hand-off views have not been read back by a top-level flow.
