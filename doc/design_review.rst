@@ -65,7 +65,7 @@ top-level testbench (see Pincer-CPR verification).
      - 55 mW in 146 x 112 um with sparse M5 straps: some macros' M4 stripes have no strap over them
      - serious
      - M5 straps at 5.4 um or less over the macro rows, M6 to M9 grid
-     - sign-off ``grid``, ``macros`` and ``ir`` on the first full pass (not yet run)
+     - sign-off ``grid``, ``macros`` and ``ir``: the first whole run read 9.5% on VDD, and with M5 straps at 1.08 um over each macro joined to M8 the second reads 0.99% (runs ``full1``, ``full2``)
    * - R11
      - the window was stated as n-64 to n+63
      - minor
@@ -85,7 +85,7 @@ top-level testbench (see Pincer-CPR verification).
      - ``PHASES`` above 16 needs five compare levels in two stages
      - minor
      - a third minimum-tree stage above 16 (latency 35)
-     - loop latency check at the chosen ``PHASES``
+     - loop latency check at ``PHASES = 16`` (34 cycles); the model covers the third stage
    * - R15
      - full-scale samples wrap in the mixer
      - minor
@@ -116,3 +116,18 @@ top-level testbench (see Pincer-CPR verification).
      - serious
      - status reads wait until every earlier transfer is acknowledged
      - ``slips`` run (read after clear)
+   * - S5
+     - the plan clocks the macros up to 60 ps late to save hold buffers on their inputs, but a late capture clock makes hold on those inputs harder
+     - minor
+     - each macro gets its own leaf buffer under the register tree, about 40 ps after the latest flip-flop, and its inputs get hold buffers; the specification gives the reason
+     - sign-off ``slack`` and ``clocks`` (run ``full2``: hold +8.4 ps at FF, skew 13.8 ps)
+   * - S6
+     - the plan's reset gains (``Kp`` 1024, ``Ki`` 8) were said to pull in from 2,000 NCO units within a few hundred blocks; the model needs about 15,000
+     - minor
+     - the specification states the slow pull-in of the reset gains, and the pull-in runs use ``Ki`` 512
+     - ``pullin_pos`` and ``pullin_neg`` runs
+   * - S7
+     - the test-mode bypass mux of the reset synchronizer was mapped with a consensus term, so ``rst_n`` reached the clock gate enables directly in functional mode
+     - serious
+     - ``test_mode`` holds the synchronized reset inactive through an OR
+     - sign-off ``crossings`` (run ``full2``)
