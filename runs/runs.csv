@@ -10,3 +10,4 @@ cts_macro_leaf_buffers,macro_clock_buffers.rst,clock tree,22.4,0.0,9.3,,,8751,,a
 route_macro_pins_off_track,macro_pins_on_tracks.rst,global route,10.9,0.0,10.1,0,,8815,,DRT-0073: no access to the 2508 macro pins between M4 tracks
 route_first_signoff,route_first.rst,sign-off,23.0,0.0,8.0,0,146,8815,48137,SIGNOFF FAIL: IR drop 9.52 %; M6.W.2 and V7.M7.EN.1 in the grid stacks; unread inputs and rst_n at clock gate enables
 grid_macro_stacks_signoff,power_grid_ir.rst,sign-off,21.8,0.0,8.4,0,0,8884,48751,SIGNOFF PASS; IR drop 0.99 %; hold slack at FF
+signoff_clean_checkout,signoff_clean_checkout.rst,sign-off,21.8,0.0,8.4,0,0,8884,48751,make signoff from a clean checkout of baea73e; SIGNOFF PASS with record
