@@ -62,6 +62,7 @@ rebuilds everything in it from the committed files.
 
 - [Specification](doc/specification.rst): function bit for bit, pipeline, clocks, resets, floorplan, power.
 - [Interface](doc/interface.rst): ports, register map, responses and ordering.
+- [Integration notes](doc/integration.rst): views, pins, supply and IR budget, clocks, resets and scan for the top level.
 - [Verification](doc/verification.rst): the reference model and the testbench runs.
 - [Design review](doc/design_review.rst): the review findings and the test or run that covers each.
 - [Runs](runs/runs.csv): one row per run, with a record for each that decided something.
