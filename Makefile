@@ -7,6 +7,7 @@ include tools/flow.mk
 include tools/sim.mk
 include tools/scan.mk
 include flow/flow.mk
+include eco/eco.mk
 
 SIGNOFF_CONFIG := signoff/pincer_cpr.toml
 SIGNOFF_OUT := build/signoff_runs
@@ -14,8 +15,8 @@ SIGNOFF_CORES ?= 8
 
 .PHONY: all bench ci ci-function ci-flow ci-equiv ci-early ci-checks signoff
 
-# Build the layout to GDS, its pictures and the hand-off views
-all: flow-gds flow-picture flow-routed-picture handoff
+# Build the frozen layout and the kit-update ECO, with their pictures and hand-off views
+all: flow-gds flow-picture flow-routed-picture handoff eco eco-handoff
 
 # Run the testbench in both simulators
 bench: bench-verilator bench-sim
@@ -53,13 +54,23 @@ ci-checks: ci-function flow-detail
 	  --floorplan tests/cases/floorplan_bad/bad.def --placed tests/cases/floorplan_bad/bad.def > /dev/null
 	@echo "checks: own checks passed and rejected their bad inputs"
 
-# Rebuild to GDS and the hand-off views, then run the whole sign-off and the own scripts
-# The own scripts run even when the sign-off fails, and the target fails if either did.
-signoff: flow-gds handoff
+# Rebuild to GDS, the ECO and the hand-off views, then run both whole sign-offs and the own scripts
+# The own scripts run even when a sign-off fails, and the target fails if any did.
+signoff: flow-gds handoff eco eco-handoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/full || status=1; \
 	$(MAKE) signoff-scripts || status=1; \
+	signoff run signoff/pincer_cpr_eco.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/eco || status=1; \
+	$(MAKE) signoff-eco-scripts || status=1; \
 	exit $$status
+
+.PHONY: signoff-eco-scripts
+signoff-eco-scripts: eco-check
+	python3 scripts/check_floorplan.py --settings flow/settings.tcl \
+	  --floorplan $(FLOW_DIR)/2_floorplan.def --placed $(ECO_FINAL).def
+	python3 scripts/check_latency.py $(SIGNOFF_OUT)/eco/report.json
+	$(MAKE) scan-shift NETLIST=$(ECO_FINAL).v SCAN_DIR=build/scan_eco
+	@echo "signoff-eco-scripts: every own script passed on the ECO layout"
 
 .PHONY: signoff-scripts
 signoff-scripts:

@@ -11,3 +11,6 @@ route_macro_pins_off_track,macro_pins_on_tracks.rst,global route,10.9,0.0,10.1,0
 route_first_signoff,route_first.rst,sign-off,23.0,0.0,8.0,0,146,8815,48137,SIGNOFF FAIL: IR drop 9.52 %; M6.W.2 and V7.M7.EN.1 in the grid stacks; unread inputs and rst_n at clock gate enables
 grid_macro_stacks_signoff,power_grid_ir.rst,sign-off,21.8,0.0,8.4,0,0,8884,48751,SIGNOFF PASS; IR drop 0.99 %; hold slack at FF
 signoff_clean_checkout,signoff_clean_checkout.rst,sign-off,21.8,0.0,8.4,0,0,8884,48751,make signoff from a clean checkout of baea73e; SIGNOFF PASS with record
+eco_swap_repair,eco_first.rst,ECO route,-53.5,-1664.3,9.1,,0,8970,,updated kit; banned cells to LVT and repair; FAx1 chain of the loop filter integrator
+eco_carry_fixed_input,eco_first.rst,ECO route,-31.2,-370.0,9.1,,0,,50814,carry of 161 adders rebuilt with the carry-in always direct; one round
+eco_two_rounds_signoff,eco_first.rst,sign-off,11.1,0.0,12.2,,0,9086,51021,SIGNOFF PASS pincer_cpr_eco on the updated kit; 0 banned instances; changed share 20.2 %

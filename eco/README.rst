@@ -1,0 +1,145 @@
+Kit update ECO
+==============
+
+Pincer-CPR was frozen and signed off on the installed ASAP7 kit. The kit
+update that followed bans every SLVT flip-flop and the smallest SLVT drive of
+each function, and raises the wire capacitance per unit length by 12% on M1
+to M5 and by 8% on M6 and M7. The ECO takes the frozen final database to the
+updated kit without touching the RTL, the constraints or the stage scripts
+of the frozen design, and keeps the outline, the pins and the places of the
+18 register files.
+
+The updated kit
+---------------
+
+``eco/kit_update.py`` derives the updated kit from the installed one into
+``build/kit_eco``. Nothing of the kit is committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Change
+     - Read by
+   * - ``banned_cells.txt``, ``.rpt``
+     - the banned cells with the reason for each
+     - the ECO stage (as dont_use) and ``eco-check``
+   * - ``lib/*_SLVT_*``
+     - the SLVT Liberty of every corner, the banned cells marked ``dont_use``
+     - the sign-off's corners
+   * - ``setRC.tcl``
+     - layer capacitance raised, and the average signal and clock wires by 12%
+     - the ECO stage's estimates
+   * - ``asap7_tech_1x_201209.lef``
+     - ``CAPACITANCE CPERSQDIST`` on M1 to M7, the raised per-um value over the minimum width
+     - the ECO stage and the sign-off's ``[platform]``
+   * - ``rcx_patterns.rules``
+     - coupling and fringe columns of M1 to M7 raised, resistance kept
+     - extraction in the ECO stage, the hand-off and the sign-off
+
+The banned cells are found in the SLVT Liberty files, not listed by hand.
+Cells whose outputs compute the same truth table over their inputs form one
+function (latches and clock gates are grouped by their enable, data and
+output), and the drive is read from the name (``xp33`` is 0.33, ``x1p5`` is
+1.5). Every flip-flop is banned, and in each other function the cells of the
+smallest drive. Fill, taps and decap cells have no function and stay. The
+update bans 102 cells, and the frozen layout holds 3635 instances of 23 of
+them (most are ``FAx1``, ``MAJx2``, ``AO32x1``, ``AO21x1``, ``AND2x2`` and
+``OR2x2``). No flip-flop of the frozen layout is SLVT.
+
+The ECO stage
+-------------
+
+``flow/9_eco.tcl`` runs on ``build/flow/final/pincer_cpr.odb`` with the
+updated kit, and writes ``build/flow_eco/final/pincer_cpr_eco`` (``.odb``,
+``.def``, ``.v``, ``.gds``, the timing and electrical reports, and
+``.eco.rpt`` with the banned-instance count and the changed share). Its
+steps:
+
+1. Swap each banned instance for its LVT twin, which has the same footprint
+   and pins, so that its wires stay.
+2. Repair slew, capacitance and setup on the global routes with the raised
+   RC, with the banned cells as dont_use.
+3. Rebuild the carry of the full adders whose carry-out still misses by more
+   than 20 ps. ``FAx1`` has no other drive, and the 24-bit ripple chains of
+   the loop filter's integrator and of the NCO accumulator lose about 10 ps
+   a bit in LVT. The carry-out is taken over by an AOI21 that receives the
+   latest input directly and the other two through an AND2 and an OR2. The
+   adder keeps its sum.
+4. Repair setup again, then hold.
+5. Legalize only the added and resized cells, with every other cell locked,
+   take the wires off each net whose pins changed or moved, and route those
+   nets again, globally and in detail.
+6. Repeat steps 2, 4 and 5 on the extracted wires of the first round, with
+   the carry rebuilt wherever it still misses.
+7. Fill, write the views, and time the result on extracted wires.
+
+Running it
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it does
+   * - ``make eco-kit``
+     - derives the updated kit into ``build/kit_eco``
+   * - ``make eco``
+     - rebuilds the frozen layout if its inputs changed, then runs the ECO stage and the GDS merge
+   * - ``make eco-handoff``
+     - writes GDS, abstract LEF, Liberty and SPEF at SS and FF, netlist and SDC per mode into ``build/handoff_eco``
+   * - ``make eco-check``
+     - fails on a banned instance or a moved register file, prints the changed share, and shows that the frozen layout fails
+   * - ``signoff run signoff/pincer_cpr_eco.toml``
+     - the whole sign-off of the ECO layout on the updated kit, with the limits of the frozen design
+
+The sign-off configuration names the updated technology LEF under
+``[platform]``, and the updated extraction rules and Liberty under each
+corner. Its ``[frozen]`` table holds the pins and the outline to the frozen
+DEF. Standard cells may move in the ECO, so ``placement`` is not kept, and
+``eco-check`` compares the places of the register files instead.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Frozen layout
+     - ECO layout
+   * - banned instances
+     - 3635
+     - 0
+   * - logic cells
+     - 48751
+     - 51021
+   * - cells added, removed
+     -
+     - 2286, 16
+   * - cells resized, swapped in threshold voltage
+     -
+     - 1727, 5803
+   * - changed share of the frozen cells
+     -
+     - 20.2%
+   * - SLVT share
+     - 12.5%
+     - 9.3%
+   * - setup slack at SS, func (ps)
+     - 21.8
+     - 11.1
+   * - hold slack at SS and FF, func (ps)
+     - 26.4, 8.4
+     - 34.0, 12.2
+   * - static IR drop, worst rail
+     - 0.99%
+     - 0.99%
+   * - sign-off
+     - ``SIGNOFF PASS``
+     - ``SIGNOFF PASS`` (``pincer_cpr_eco``)
+
+Moved cells are listed apart (1113 in ``.eco.rpt``) and do not count toward
+the share. A cell whose threshold voltage changed counts once, as swapped,
+and the share is the sum of added, removed, resized and swapped cells over
+the frozen cells.

@@ -1,0 +1,57 @@
+# Kit update ECO
+
+# The top Makefile includes this file after tools/flow.mk and flow/flow.mk.
+ECO_KIT_DIR ?= build/kit_eco
+ECO_DIR ?= build/flow_eco
+ECO_FINAL = $(ECO_DIR)/final/$(TOP)_eco
+ECO_HANDOFF_DIR ?= build/handoff_eco
+
+.PHONY: eco-kit eco eco-handoff eco-check
+
+# Derive the updated kit from the installed one
+eco-kit: $(ECO_KIT_DIR)/banned_cells.txt
+$(ECO_KIT_DIR)/banned_cells.txt: eco/kit_update.py
+	python3 eco/kit_update.py --out $(ECO_KIT_DIR)
+
+# Apply the ECO to the frozen final database, which the flow rebuilds first when its inputs changed
+eco: $(ECO_FINAL).gds
+$(ECO_FINAL).def: $(FLOW_DIR)/8_finish.sha256 $(ECO_KIT_DIR)/banned_cells.txt flow/9_eco.tcl $(FLOW_COMMON)
+	@mkdir -p $(ECO_DIR)/logs
+	@echo "eco: running flow/9_eco.tcl, log in $(ECO_DIR)/logs/9_eco.log"
+	@if ! FLOW_DIR=$(FLOW_DIR) ECO_DIR=$(ECO_DIR) ECO_KIT_DIR=$(ECO_KIT_DIR) \
+	  $(PNR_RUN) flow/9_eco.tcl > $(ECO_DIR)/logs/9_eco.log 2>&1; then \
+	  tail -n 40 $(ECO_DIR)/logs/9_eco.log; echo "eco: 9_eco failed"; exit 1; \
+	fi
+	@grep '^flow:' $(ECO_DIR)/logs/9_eco.log
+	@cat $(ECO_FINAL).eco.rpt
+
+$(ECO_FINAL).gds: $(ECO_FINAL).def flow/gds_merge.py
+	klayout -zz -r flow/gds_merge.py -rd def_file=$(ECO_FINAL).def -rd gds=$@ -rd top=$(TOP) \
+	  > $(ECO_DIR)/logs/gds.log 2>&1 || { tail -n 20 $(ECO_DIR)/logs/gds.log; exit 1; }
+
+# Views of the ECO database for chip integration
+ECO_HANDOFF_SESSIONS := abstract:slow model:slow model:fast func:slow shift:slow
+eco-handoff: $(ECO_FINAL).gds
+	@rm -rf $(ECO_HANDOFF_DIR)
+	@mkdir -p $(ECO_HANDOFF_DIR)
+	cp $(ECO_FINAL).gds $(ECO_HANDOFF_DIR)/$(TOP).gds
+	cp $(ECO_FINAL).v $(ECO_HANDOFF_DIR)/$(TOP).v
+	@for session in $(ECO_HANDOFF_SESSIONS); do \
+	  view=$${session%%:*}; corner=$${session##*:}; \
+	  echo "eco-handoff: $$view at the $$corner corner"; \
+	  if ! ECO_DIR=$(ECO_DIR) ECO_KIT_DIR=$(ECO_KIT_DIR) HANDOFF_DIR=$(ECO_HANDOFF_DIR) HANDOFF_VIEW=$$view \
+	    HANDOFF_CORNER=$$corner $(PNR_RUN) eco/handoff.tcl > $(ECO_DIR)/logs/handoff_$${view}_$$corner.log 2>&1; then \
+	    tail -n 20 $(ECO_DIR)/logs/handoff_$${view}_$$corner.log; exit 1; \
+	  fi; \
+	done
+	@rm -f $(ECO_HANDOFF_DIR)/func_without_drivers_*.sdc
+	@ls $(ECO_HANDOFF_DIR)
+
+# No banned instance, macros in their frozen places, and the changed share
+# The check must also reject the frozen layout, which holds banned instances.
+eco-check: $(ECO_FINAL).def
+	python3 eco/check_eco.py --banned $(ECO_KIT_DIR)/banned_cells.txt --frozen $(FLOW_DIR)/final/$(TOP).def $(ECO_FINAL).def
+	python3 scripts/check_slvt.py $(ECO_FINAL).def
+	! python3 eco/check_eco.py --banned $(ECO_KIT_DIR)/banned_cells.txt --frozen $(FLOW_DIR)/final/$(TOP).def \
+	  $(FLOW_DIR)/final/$(TOP).def > /dev/null
+	@echo "eco-check: the ECO layout passed and the frozen layout was rejected"
