@@ -10,7 +10,10 @@ Pincer-CPR interface page.
 Views
 -----
 
-``make`` writes the views into ``build/handoff``.
+Hand off the views of the ECO database, which is the frozen design taken to
+the updated kit (see Kit update ECO). ``make`` writes them into
+``build/handoff_eco``, and the frozen design's views into
+``build/handoff``. Both sets hold the same files.
 
 .. list-table::
    :header-rows: 1
@@ -54,9 +57,10 @@ Supply
 
 VDD and VSS are on M9 straps 1.6 um wide at a 10.8 um pitch, running north
 to south over the whole block (they stop short of the keep-out). Connect
-the chip grid to every strap. The block's static drop with ideal supplies
-at its M9 pins is 0.99% at TT on the workload, with 159.5 mW, of which the
-macros take 127.9 mW (an estimate from their typical view). The
+the chip grid to every strap. The ECO database's static drop with ideal
+supplies at its M9 pins is 0.99% on VDD and 0.89% on VSS at TT on the
+workload, with 160.3 mW, most of it in the macros (an estimate from their
+typical view). The
 specification allows 2% per rail for the whole path from the bumps, and the
 drop in the block and in the top level add, so the top level has about 1%
 left for its own grid.

@@ -17,27 +17,30 @@ north, scan south), and the keep-out at the southeast corner.
 
 ## Targets and results
 
-The frozen design passes the whole sign-off (`SIGNOFF PASS`, run `full2`,
-recorded in `runs/signoff.csv`). The kit-update ECO has not signed off yet.
-Figures marked with the macro are estimates, because the register file has
-only a typical timing view.
+The frozen design passes the whole sign-off (`SIGNOFF PASS`, run `full2`),
+and so does its kit-update ECO on the updated kit (run `eco1`); both are
+recorded in `runs/signoff.csv`, and `make signoff` repeats them from a clean
+checkout. Figures that rest on the register file's typical-only view are
+estimates.
 
-| Target | Specification | Measured (run `full2`) |
-|---|---|---|
-| Throughput | 4 symbols per cycle | 4.0 (bench `workload`) |
-| Loop latency | at most 40 cycles | 34 (`check_latency.py`) |
-| Core setup at SS, 0.63 V, 100 C, OCV, 28 ps | slack >= 0 | +21.8 ps |
-| Setup in scan shift at SS | slack >= 0 | +590.6 ps |
-| Hold at SS and FF, 8 ps | slack >= 0 | +26.4 ps at SS, +8.4 ps at FF |
-| Port budgets (376 ps in, 424 ps out, 1.25 ns AHB) | met | met (``sdc``, ``slack``) |
-| Clock skew and slew | within the sign-off's bars | 13.8 ps skew, 30.8 ps slew |
-| Utilization at the floorplan | 52% of the core less the keep-out | 51.99% (the sign-off's whole-core figure, with taps: 53.0%) |
-| SLVT share | at most 28% of cells | 12.5% |
-| Static IR drop | at most 2% per rail | 0.99% |
-| Power at TT (workload) | estimate only | 159.5 mW, 127.9 mW of it in the macros (estimate) |
-| DRC, LVS, routing | clean | 0 markers beyond a stock block's, LVS clean, 0 router violations |
-| Cells | about 52,000 placed | 48,751 placed, 43,097 after synthesis |
-| Outline | about 1.3:1 | 151.85 x 117.99 um |
+| Target | Specification | Frozen (`full2`) | ECO (`eco1`) |
+|---|---|---|---|
+| Throughput | 4 symbols per cycle | 4.0 (bench `workload`) | same RTL |
+| Loop latency | at most 40 cycles | 34 | 34 |
+| Core setup at SS, 0.63 V, 100 C, OCV, 28 ps | slack >= 0 | +21.8 ps | +11.1 ps |
+| Setup in scan shift at SS | slack >= 0 | +590.6 ps | +595.9 ps |
+| Hold at SS and FF, 8 ps | slack >= 0 | +26.4 ps SS, +8.4 ps FF | +34.0 ps SS, +12.2 ps FF |
+| Port budgets (376 ps in, 424 ps out, 1.25 ns AHB) | met | met | met |
+| Clock skew and slew | within the sign-off's bars | 13.8 ps, 30.8 ps | 12.9 ps, 31.6 ps |
+| Utilization at the floorplan | 52% of the core less the keep-out | 51.99% | outline kept |
+| SLVT share | at most 28% of cells | 12.5% | 9.3% |
+| Static IR drop | at most 2% per rail | 0.99% | 0.99% VDD, 0.89% VSS |
+| Power at TT (workload) | estimate only | 159.5 mW | 160.3 mW |
+| DRC, LVS, routing | clean | clean | clean |
+| Banned instances after the kit update | 0 | 3,635 | 0 |
+| Changed instances | reported | | 20.2% of the frozen cells |
+| Cells | about 52,000 placed | 48,751 (43,097 after synthesis) | 51,021 |
+| Outline | about 1.3:1 | 151.85 x 117.99 um | unchanged |
 
 ## Using the repository
 
@@ -50,8 +53,8 @@ platform.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: sign-off function checks (lock, design, bench, coverage, mutants), the flow through detailed placement with its floorplan check, equivalence of the placed netlist with the RTL, the early sign-off run on the placed design, and the own checks (SLVT share, loop latency, scan shift simulation, four-state control check), each also shown to reject a bad input |
-| `make` | the layout to GDS, its pictures and the hand-off views in `build/handoff` (GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode) |
-| `make signoff` | everything from a clean checkout to GDS, then the whole sign-off run and the own scripts on the final layout |
+| `make` | the layout to GDS, its pictures, the kit-update ECO, and the hand-off views of both in `build/handoff` and `build/handoff_eco` (GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode) |
+| `make signoff` | everything from a clean checkout to GDS and the ECO, then both whole sign-off runs and the own scripts on both final layouts |
 | `make bench` | every testbench run in Verilator and in the simulator |
 | `make cases` | the test vectors, from the reference model |
 
@@ -79,5 +82,11 @@ constraints for both modes, scan (eight chains, flushed by the scan shift
 simulation), and the flow to a routed GDS and hand-off views, which passes
 the whole sign-off in both modes at every corner.
 
-Open: the kit-update ECO (the updated kit, the ECO stage and its own
-sign-off). The hand-off views have not been read back by a top-level flow.
+The kit-update ECO is closed too: the updated kit is derived by
+`eco/kit_update.py`, the ECO stage is `flow/9_eco.tcl`, and its own sign-off
+configuration is `signoff/pincer_cpr_eco.toml` (see
+[eco/README.rst](eco/README.rst)).
+
+Open: the hand-off views have not been read back by a top-level flow, the
+DRC deck samples 39 of the die's 192 windows, and no TT timing model is
+written (SS and FF are).
