@@ -14,3 +14,4 @@ signoff_clean_checkout,signoff_clean_checkout.rst,sign-off,21.8,0.0,8.4,0,0,8884
 eco_swap_repair,eco_first.rst,ECO route,-53.5,-1664.3,9.1,,0,8970,,updated kit; banned cells to LVT and repair; FAx1 chain of the loop filter integrator
 eco_carry_fixed_input,eco_first.rst,ECO route,-31.2,-370.0,9.1,,0,,50814,carry of 161 adders rebuilt with the carry-in always direct; one round
 eco_two_rounds_signoff,eco_first.rst,sign-off,11.1,0.0,12.2,,0,9086,51021,SIGNOFF PASS pincer_cpr_eco on the updated kit; 0 banned instances; changed share 20.2 %
+signoff_clean_checkout_eco,signoff_clean_checkout.rst,sign-off,11.1,0.0,12.2,0,0,,51021,make signoff from a clean checkout of 5f394e8; both levels SIGNOFF PASS

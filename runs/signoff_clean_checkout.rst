@@ -32,3 +32,19 @@ The DRC deck ran on 39 of the die's 192 windows of 10 um, as the sign-off
 samples them on a die of this size; the other windows were not checked.
 Timing and power through the register files rest on their typical-only
 view and are estimates.
+
+Both levels
+-----------
+
+Once the ECO joined ``make signoff``, a second fresh clone, of commit 5f394e8,
+ran the whole target in 41 minutes: the frozen
+design, its sign-off and own scripts, then the ECO on the updated kit, its
+own sign-off and own scripts::
+
+    SIGNOFF PASS pincer_cpr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    signoff-scripts: every own script passed
+    SIGNOFF PASS pincer_cpr_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    check_eco: 0 banned instances
+    check_eco: changed share 20.17%
+    eco-check: the ECO layout passed and the frozen layout was rejected
+    signoff-eco-scripts: every own script passed on the ECO layout
