@@ -491,11 +491,43 @@ are stitched after placement.
 Floorplan
 ---------
 
-The outline is a rectangle about 1.3 times as wide as it is tall, sized from
-the synthesized area at 52% utilization of the core less the keep-out,
-with every flip-flop counted at its scan flop's size. At the RTL freeze
-(43,097 cells and 7,465 um2 after synthesis, macros included) the die is
-151.85 x 117.99 um and the core 147.53 x 113.67 um.
+The outline was sized once, at the RTL freeze, and is fixed from then on, so
+that the top level can plan on it. It is a rectangle about 1.3 times as wide
+as it is tall, sized from the synthesized area at 52% utilization of the
+core less the keep-out, with every flip-flop counted at its scan flop's
+size. At the freeze the cells took 6,479.7 um2 with scan flops and the 18
+macros 1,838.6 um2. With a core margin of 2.16 um and the keep-out's
+27.84 x 27.84 um inside the core, the core needs 8,318.3 / 0.52 + 775.1 =
+16,771 um2. A core of 421 rows of 0.27 um (113.67 um) by 2,732 sites of
+0.054 um (147.53 um) gives 16,769 um2, and a die of 151.85 x 117.99 um
+(17,917 um2, within the specification's goal of 17,920 um2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Box
+     - Lower left (um)
+     - Upper right (um)
+   * - Die
+     - 0, 0
+     - 151.848, 117.990
+   * - Core
+     - 2.160, 2.160
+     - 149.688, 115.830
+   * - Keep-out
+     - 121.848, 0
+     - 151.848, 30.000
+
+The floorplan stage takes these boxes from the flow settings and reports
+the utilization that the netlist gives in them. It stops when that leaves
+52 +/- 2 points, and the floorplan check rejects such a floorplan too. Two
+points are about 4% of the standard-cell area (330 um2). Repair, the clock
+tree and hold buffers take the frozen design from 52.0% to 54.8% once
+routed, and the kit-update ECO to 56.1%, which routed clean, so a start at
+54% ends near the highest utilization that this block has been seen to
+route. Below 50% more than a twentieth of the outline is idle, and the
+top level would be better served by a smaller one. A netlist outside the
+band therefore needs a new outline, agreed with chip integration.
 
 .. code-block:: text
 

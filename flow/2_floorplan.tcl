@@ -31,31 +31,42 @@ foreach inst [$block getInsts] {
 }
 puts [format "flow: cells %.1f um2 with scan flops, macros %.1f um2" $cell_area $macro_area]
 
-# Size the core at the target utilization over the core less the keep-out
-# The keep-out sits in the die's southeast corner, so the core loses what lies inside the margin.
-lassign $keepout_size keepout_width keepout_height
-set keepout_in_core [expr {($keepout_width - $core_margin) * ($keepout_height - $core_margin)}]
-set core_needed [expr {($cell_area + $macro_area) / $utilization + $keepout_in_core}]
+# Take the outline that the settings fix since the RTL freeze
+# The keep-out sits in the die's southeast corner, so the core loses what lies inside it.
+lassign $die_box die_left die_bottom die_width die_height
+lassign $core_box core_left core_bottom core_right core_top
+lassign $keepout_box keepout_left keepout_bottom keepout_right keepout_top
+if {$die_left != 0 || $die_bottom != 0 || $keepout_right != $die_width || $keepout_bottom != 0} {
+  error "flow: the settings' outline must start at the origin, with the keep-out in its southeast corner"
+}
+if {$core_left != $core_margin || $core_bottom != $core_margin ||
+    abs($die_width - $core_right - $core_margin) > 1e-6 || abs($die_height - $core_top - $core_margin) > 1e-6} {
+  error "flow: the settings' core does not lie $core_margin um inside the die"
+}
+set keepout_width [expr {$keepout_right - $keepout_left}]
+set keepout_height [expr {$keepout_top - $keepout_bottom}]
+set keepout_in_core [expr {($core_right - $keepout_left) * ($keepout_top - $core_bottom)}]
+set core_width [expr {$core_right - $core_left}]
+set core_height [expr {$core_top - $core_bottom}]
 set row_height 0.27
 set site_width 0.054
-set core_height [expr {round(sqrt($core_needed / $aspect_ratio) / $row_height) * $row_height}]
-set core_width [expr {round($core_needed / $core_height / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
-set core_top [expr {$core_margin + $core_height}]
-set core_right [expr {$core_margin + $core_width}]
+
+# The utilization that the synthesized netlist gives in the fixed outline
+# A netlist that leaves the band needs a new outline, which chip integration must agree to.
+set start_utilization [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height - $keepout_in_core)}]
 puts [format "flow: die %.3f x %.3f um, core %.3f x %.3f um, utilization %.1f %% over the core less the keep-out" \
-  $die_width $die_height $core_width $core_height \
-  [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height - $keepout_in_core)}]]
+  $die_width $die_height $core_width $core_height $start_utilization]
+if {abs($start_utilization - 100 * $utilization) > $utilization_tolerance} {
+  error [format "flow: utilization %.2f %% leaves the band of %.0f +/- %.0f points for the fixed outline" \
+    $start_utilization [expr {100 * $utilization}] $utilization_tolerance]
+}
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $core_margin $core_margin $core_right $core_top]
+  -core_area [list $core_left $core_bottom $core_right $core_top]
 source $tracks_script
 
 # Close the keep-out to cells and to every routing layer
-set keepout_left [expr {$die_width - $keepout_width}]
-set keepout_box [list $keepout_left 0 $die_width $keepout_height]
 create_blockage -region $keepout_box
 set tech [$db getTech]
 foreach layer [$tech getLayers] {

@@ -30,10 +30,16 @@ set top pincer_cpr
 set main_sdc constraints/func.sdc
 
 # Floorplan
+# The outline is fixed since the RTL freeze. The specification's floorplan section derives it from the
+# synthesized area at 52% utilization of the core less the keep-out; the floorplan stage now takes these
+# boxes as they are and reports the utilization that results. It stops when that leaves the band of
+# 52 +/- 2 points that the specification gives for a netlist change within the fixed outline.
+set die_box {0 0 151.848 117.990}
+set core_box {2.160 2.160 149.688 115.830}
+set keepout_box {121.848 0 151.848 30.0}
 set utilization 0.52
-set aspect_ratio 1.3
+set utilization_tolerance 2.0
 set core_margin 2.16
-set keepout_size {30.0 30.0}
 set west_strip_width 25.0
 set macro_pin_channel 2.16
 set macro_halo 1.08

@@ -130,7 +130,7 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--floorplan", required=True, help="DEF written at the end of the floorplan")
     parser.add_argument("--placed", required=True, help="DEF written after detailed placement")
-    parser.add_argument("--tolerance", type=float, default=1.0, help="points of utilization")
+    parser.add_argument("--tolerance", type=float, help="points of utilization (default: the settings' band)")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -145,15 +145,28 @@ def main():
         print("  FAIL " + message)
         faults.append(message)
 
-    margin = float(settings["core_margin"])
-    keepout_width, keepout_height = (float(v) for v in settings["keepout_size"].split())
+    fixed_die = [float(v) for v in settings["die_box"].split()]
+    core = [float(v) for v in settings["core_box"].split()]
+    keepout = [float(v) for v in settings["keepout_box"].split()]
     target = 100 * float(settings["utilization"])
+    tolerance = args.tolerance if args.tolerance is not None else float(settings["utilization_tolerance"])
 
     print(f"check_floorplan: reading {args.floorplan}")
     floorplan = read_def(args.floorplan)
     die = floorplan["die"]
-    core = [die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin]
-    keepout = [die[2] - keepout_width, die[1], die[2], die[1] + keepout_height]
+    print("check_floorplan: outline")
+    print(f"  die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um, fixed {fixed_die[2] - fixed_die[0]:.3f} x "
+          f"{fixed_die[3] - fixed_die[1]:.3f} um")
+    if any(abs(a - b) > 0.0005 for a, b in zip(die, fixed_die)):
+        fail(f"the die {die} is not the fixed outline {fixed_die}")
+    rows = floorplan["rows"]
+    if not rows:
+        fail("the floorplan has no rows")
+    else:
+        row_box = [min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows),
+                   max(r[1] for r in rows) + 0.27]
+        if any(abs(a - b) > 0.0005 for a, b in zip(row_box, core)):
+            fail(f"the rows span {row_box}, not the fixed core {core}")
     inside = [max(core[0], keepout[0]), max(core[1], keepout[1]), min(core[2], keepout[2]), min(core[3], keepout[3])]
     keepout_in_core = max(0.0, inside[2] - inside[0]) * max(0.0, inside[3] - inside[1])
     core_area = (core[2] - core[0]) * (core[3] - core[1])
@@ -169,9 +182,9 @@ def main():
         if "WELLTAP" not in kind:
             area += width * height
     utilization = 100 * area / (core_area - keepout_in_core)
-    print(f"  {utilization:.2f} % of {core_area - keepout_in_core:.1f} um2, target {target:.0f} %")
-    if abs(utilization - target) > args.tolerance:
-        fail(f"utilization {utilization:.2f} % is not within {args.tolerance} of {target:.0f} %")
+    print(f"  {utilization:.2f} % of {core_area - keepout_in_core:.1f} um2, band {target:.0f} +/- {tolerance:.0f} points")
+    if abs(utilization - target) > tolerance:
+        fail(f"utilization {utilization:.2f} % is not within {tolerance} points of {target:.0f} %")
 
     print(f"check_floorplan: reading {args.placed}")
     placed = read_def(args.placed)

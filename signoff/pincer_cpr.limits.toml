@@ -103,3 +103,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_symbols_per_cycle"
 min = 4.0
+
+# Outline fixed at RTL freeze: 52% starting utilization of the core less the keep-out, 151.85 x 117.99 um
+[[goal]]
+figure = "die_area_um2"
+max = 17920

@@ -1,49 +1,0 @@
-# Views of the ECO layout, one corner or one mode a session
-
-source [file join [file dirname [info script]] .. flow kit.tcl]
-set eco_dir $::env(ECO_DIR)
-set kit_dir $::env(ECO_KIT_DIR)
-set handoff_dir $::env(HANDOFF_DIR)
-set view $::env(HANDOFF_VIEW)
-set corner $::env(HANDOFF_CORNER)
-
-# Take the updated kit's technology LEF, wire RC and extraction rules
-set tech_lef $kit_dir/[file tail $tech_lef]
-set rc_script $kit_dir/setRC.tcl
-set rcx_rules $kit_dir/rcx_patterns.rules
-lappend dont_use_cells {*}[split [string trim [read [open $kit_dir/banned_cells.txt]]] "\n"]
-
-# Load only this corner's libraries
-# With several corners loaded, a timing model can take the slow clock-to-output at the fast corner.
-set corner_codes [dict create $corner [dict get $corner_codes $corner]]
-set code [dict get $corner_codes $corner]
-read_kit
-read_db $eco_dir/final/${top}_eco.odb
-source $rc_script
-extract_parasitics -for_timing -ext_model_file $rcx_rules
-set ::clock_tree_built 1
-
-if {$view eq "abstract"} {
-  write_abstract_lef -bloat_occupied_layers $handoff_dir/$top.lef
-  puts "flow: wrote the abstract"
-} elseif {$view eq "model"} {
-  # Drop the driving cells from the functional constraints
-  # A timing model would count the port driver into every arc.
-  set text [read [open $main_sdc]]
-  set sdc $handoff_dir/func_without_drivers_$code.sdc
-  set file [open $sdc w]
-  puts $file [regsub -all -line {^set_driving_cell .*$} $text ""]
-  close $file
-  read_constraints $sdc
-  set_propagated_clock [all_clocks]
-
-  write_spef $handoff_dir/${top}_$code.spef
-  write_timing_model -library_name ${top}_$code $handoff_dir/${top}_$code.lib
-  puts "flow: wrote the $code parasitics and timing model"
-} else {
-  # Write the mode's constraints as read on the built tree
-  read_constraints constraints/$view.sdc
-  set_propagated_clock [all_clocks]
-  write_sdc $handoff_dir/$view.sdc
-  puts "flow: wrote the $view constraints"
-}
