@@ -30,22 +30,8 @@ $(ECO_FINAL).gds: $(ECO_FINAL).def flow/gds_merge.py
 	  > $(ECO_DIR)/logs/gds.log 2>&1 || { tail -n 20 $(ECO_DIR)/logs/gds.log; exit 1; }
 
 # Views of the ECO database for chip integration
-ECO_HANDOFF_SESSIONS := abstract:slow model:slow model:fast func:slow shift:slow
 eco-handoff: $(ECO_FINAL).gds
-	@rm -rf $(ECO_HANDOFF_DIR)
-	@mkdir -p $(ECO_HANDOFF_DIR)
-	cp $(ECO_FINAL).gds $(ECO_HANDOFF_DIR)/$(TOP).gds
-	cp $(ECO_FINAL).v $(ECO_HANDOFF_DIR)/$(TOP).v
-	@for session in $(ECO_HANDOFF_SESSIONS); do \
-	  view=$${session%%:*}; corner=$${session##*:}; \
-	  echo "eco-handoff: $$view at the $$corner corner"; \
-	  if ! ECO_DIR=$(ECO_DIR) ECO_KIT_DIR=$(ECO_KIT_DIR) HANDOFF_DIR=$(ECO_HANDOFF_DIR) HANDOFF_VIEW=$$view \
-	    HANDOFF_CORNER=$$corner $(PNR_RUN) eco/handoff.tcl > $(ECO_DIR)/logs/handoff_$${view}_$$corner.log 2>&1; then \
-	    tail -n 20 $(ECO_DIR)/logs/handoff_$${view}_$$corner.log; exit 1; \
-	  fi; \
-	done
-	@rm -f $(ECO_HANDOFF_DIR)/func_without_drivers_*.sdc
-	@ls $(ECO_HANDOFF_DIR)
+	$(call write_handoff,$(ECO_FINAL).odb,$(ECO_FINAL).gds,$(ECO_FINAL).v,$(ECO_HANDOFF_DIR),$(ECO_DIR)/logs,$(ECO_KIT_DIR))
 
 # No banned instance, macros in their frozen places, and the changed share
 # The check must also reject the frozen layout, which holds banned instances.

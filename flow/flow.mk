@@ -92,21 +92,32 @@ flow-routed-picture: $(FLOW_DIR)/8_finish.sha256
 	python3 scripts/png_palette.py $(FLOW_DIR)/routed_full.png $(ROUTED_PICTURE)
 
 # Views for chip integration
-# Each timing model and each mode's constraints are written in a session of their own.
+# Each timing model and each mode's constraints are written in a session of their own, and a manifest
+# lists every file with its size and SHA-256, the commit and the kit.
 HANDOFF_DIR ?= build/handoff
-HANDOFF_SESSIONS := abstract:slow model:slow model:fast func:slow shift:slow
-.PHONY: handoff
-handoff: $(FLOW_DIR)/gds.sha256
-	@rm -rf $(HANDOFF_DIR)
-	@mkdir -p $(HANDOFF_DIR) $(FLOW_DIR)/logs
-	cp $(FLOW_DIR)/final/$(TOP).gds $(FLOW_DIR)/final/$(TOP).v $(HANDOFF_DIR)/
+HANDOFF_SESSIONS := abstract:slow model:slow model:typical model:fast func:slow shift:slow
+KIT_FILES = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(FLOW_HOME)/platforms/asap7/setRC.tcl \
+  $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+
+# $(1): database, $(2): GDS, $(3): netlist, $(4): folder, $(5): log folder, $(6): updated kit or empty
+define write_handoff
+	@rm -rf $(4)
+	@mkdir -p $(4) $(5)
+	cp $(2) $(4)/$(TOP).gds
+	cp $(3) $(4)/$(TOP).v
 	@for session in $(HANDOFF_SESSIONS); do \
 	  view=$${session%%:*}; corner=$${session##*:}; \
 	  echo "handoff: $$view at the $$corner corner"; \
-	  if ! FLOW_DIR=$(FLOW_DIR) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_VIEW=$$view HANDOFF_CORNER=$$corner \
-	    $(PNR_RUN) flow/handoff.tcl > $(FLOW_DIR)/logs/handoff_$${view}_$$corner.log 2>&1; then \
-	    tail -n 20 $(FLOW_DIR)/logs/handoff_$${view}_$$corner.log; exit 1; \
+	  if ! HANDOFF_DB=$(1) HANDOFF_DIR=$(4) HANDOFF_VIEW=$$view HANDOFF_CORNER=$$corner $(if $(6),ECO_KIT_DIR=$(6)) \
+	    $(PNR_RUN) flow/handoff.tcl > $(5)/handoff_$${view}_$$corner.log 2>&1; then \
+	    tail -n 20 $(5)/handoff_$${view}_$$corner.log; exit 1; \
 	  fi; \
 	done
-	@rm -f $(HANDOFF_DIR)/func_without_drivers.sdc
-	@ls $(HANDOFF_DIR)
+	python3 scripts/handoff_manifest.py $(4) \
+	  --kit "$(if $(6),ASAP7 as updated by eco/kit_update.py,ASAP7 as installed)" \
+	  $(if $(6),$(addprefix $(6)/,$(notdir $(KIT_FILES))) $(6)/banned_cells.txt,$(KIT_FILES))
+endef
+
+.PHONY: handoff
+handoff: $(FLOW_DIR)/gds.sha256
+	$(call write_handoff,$(FLOW_DIR)/final/$(TOP).odb,$(FLOW_DIR)/final/$(TOP).gds,$(FLOW_DIR)/final/$(TOP).v,$(HANDOFF_DIR),$(FLOW_DIR)/logs,)

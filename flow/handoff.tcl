@@ -1,17 +1,27 @@
-# Views for chip integration, one corner or one mode a session
+# Hand-off views
 
 source [file join [file dirname [info script]] kit.tcl]
-set out_dir $::env(FLOW_DIR)
+set database $::env(HANDOFF_DB)
 set handoff_dir $::env(HANDOFF_DIR)
 set view $::env(HANDOFF_VIEW)
 set corner $::env(HANDOFF_CORNER)
 
+# Take the updated kit for the ECO's views
+if {[info exists ::env(ECO_KIT_DIR)]} {
+  set kit_dir $::env(ECO_KIT_DIR)
+  set tech_lef $kit_dir/[file tail $tech_lef]
+  set rc_script $kit_dir/setRC.tcl
+  set rcx_rules $kit_dir/rcx_patterns.rules
+  lappend dont_use_cells {*}[split [string trim [read [open $kit_dir/banned_cells.txt]]] "\n"]
+}
+
 # Load only this corner's libraries
 # With several corners loaded, a timing model can take the slow clock-to-output at the fast corner.
-set corner_codes [dict create $corner [dict get $corner_codes $corner]]
-set code [dict get $corner_codes $corner]
+set view_codes {slow SS typical TT fast FF}
+set code [dict get $view_codes $corner]
+set corner_codes [dict create $corner $code]
 read_kit
-read_db $out_dir/final/$top.odb
+read_db $database
 source $rc_script
 extract_parasitics -for_timing -ext_model_file $rcx_rules
 set ::clock_tree_built 1
@@ -23,12 +33,13 @@ if {$view eq "abstract"} {
   # Drop the driving cells from the functional constraints
   # A timing model would count the port driver into every arc.
   set text [read [open $main_sdc]]
-  set sdc $handoff_dir/func_without_drivers.sdc
+  set sdc $handoff_dir/func_without_drivers_$code.sdc
   set file [open $sdc w]
   puts $file [regsub -all -line {^set_driving_cell .*$} $text ""]
   close $file
   read_constraints $sdc
   set_propagated_clock [all_clocks]
+  file delete $sdc
 
   write_spef $handoff_dir/${top}_$code.spef
   write_timing_model -library_name ${top}_$code $handoff_dir/${top}_$code.lib
