@@ -16,7 +16,7 @@ SIGNOFF_CORES ?= 8
 .PHONY: all bench ci ci-function ci-flow ci-equiv ci-early ci-checks signoff
 
 # Build the frozen layout and the kit-update ECO, with their pictures and hand-off views
-all: flow-gds flow-picture flow-routed-picture handoff eco eco-handoff
+all: flow-gds flow-picture flow-routed-picture flow-readme-picture handoff eco eco-handoff
 
 # Run the testbench in both simulators
 bench: bench-verilator bench-sim

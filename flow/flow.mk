@@ -91,6 +91,15 @@ flow-routed-picture: $(FLOW_DIR)/8_finish.sha256
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(FLOW_DIR)/logs/routed_picture.log 2>&1
 	python3 scripts/png_palette.py $(FLOW_DIR)/routed_full.png $(ROUTED_PICTURE)
 
+# Draw the README picture: macros, placement, keep-out and pins, without supply or signal wires
+README_PICTURE ?= $(FLOW_DIR)/readme.png
+.PHONY: flow-readme-picture
+flow-readme-picture: $(FLOW_DIR)/8_finish.sha256
+	rm -f $(FLOW_DIR)/readme_full.png
+	PICTURE_DEF=$(FLOW_DIR)/final/$(TOP).def PICTURE_PNG=$(FLOW_DIR)/readme_full.png PICTURE_VIEW=floorplan PICTURE_WIDTH=800 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(FLOW_DIR)/logs/readme_picture.log 2>&1
+	python3 scripts/png_palette.py $(FLOW_DIR)/readme_full.png $(README_PICTURE)
+
 # Views for chip integration
 # Each timing model and each mode's constraints are written in a session of their own, and a manifest
 # lists every file with its size and SHA-256, the commit and the kit.

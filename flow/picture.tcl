@@ -20,6 +20,23 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-# Draw the cells as outlines, and the signal wires if asked
-set wires [expr {[info exists ::env(PICTURE_WIRES)] && $::env(PICTURE_WIRES)}]
-save_image -resolution $::env(PICTURE_RESOLUTION) -display_option [list Layers/* $wires] $image
+# Draw the floorplan view, or the cells as outlines with the signal wires if asked
+# The floorplan view shows only the two pin layers, which hold the I/O pins, the register files' pins
+# that cover each macro and the keep-out's routing blockage. The wires on them are hidden by shape, and
+# the fill and tap cells are hidden so that gaps in the placement show.
+set view [expr {[info exists ::env(PICTURE_VIEW)] ? $::env(PICTURE_VIEW) : "cells"}]
+if {$view eq "floorplan"} {
+  save_image -width $::env(PICTURE_WIDTH) \
+    -display_option {Layers/* false} \
+    -display_option [list Layers/$pin_layer_horizontal true] \
+    -display_option [list Layers/$pin_layer_vertical true] \
+    -display_option {{Shape Types/Routing/Segments} false} \
+    -display_option {{Shape Types/Routing/Vias} false} \
+    -display_option {Instances/Physical/* false} \
+    $image
+} elseif {$view eq "cells"} {
+  set wires [expr {[info exists ::env(PICTURE_WIRES)] && $::env(PICTURE_WIRES)}]
+  save_image -resolution $::env(PICTURE_RESOLUTION) -display_option [list Layers/* $wires] $image
+} else {
+  error "picture: unknown view $view"
+}
