@@ -8,10 +8,13 @@ include tools/sim.mk
 include tools/scan.mk
 include flow/flow.mk
 include eco/eco.mk
+include scripts/handoff_check.mk
 
 SIGNOFF_CONFIG := signoff/pincer_cpr.toml
 SIGNOFF_OUT := build/signoff_runs
 SIGNOFF_CORES ?= 8
+# --release for a release, --record to renew runs/signoff.csv
+SIGNOFF_FLAGS ?=
 
 .PHONY: all bench ci ci-function ci-flow ci-equiv ci-early ci-checks signoff
 
@@ -54,14 +57,17 @@ ci-checks: ci-function flow-detail
 	  --floorplan tests/cases/floorplan_bad/bad.def --placed tests/cases/floorplan_bad/bad.def > /dev/null
 	@echo "checks: own checks passed and rejected their bad inputs"
 
-# Rebuild to GDS, the ECO and the hand-off views, then run both whole sign-offs and the own scripts
+# Rebuild to GDS, the ECO and the hand-off views, then run both whole sign-offs, the own scripts and the
+# hand-off check
 # The own scripts run even when a sign-off fails, and the target fails if any did.
 signoff: flow-gds handoff eco eco-handoff
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full || status=1; \
 	$(MAKE) signoff-scripts || status=1; \
-	signoff run signoff/pincer_cpr_eco.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/eco || status=1; \
+	signoff run signoff/pincer_cpr_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/eco || status=1; \
 	$(MAKE) signoff-eco-scripts || status=1; \
+	$(MAKE) handoff-check || status=1; \
+	$(MAKE) handoff-check-bad || status=1; \
 	exit $$status
 
 .PHONY: signoff-eco-scripts
