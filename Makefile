@@ -9,6 +9,7 @@ include tools/scan.mk
 include flow/flow.mk
 include eco/eco.mk
 include scripts/handoff_check.mk
+include scripts/timing_classes.mk
 
 SIGNOFF_CONFIG := signoff/pincer_cpr.toml
 SIGNOFF_OUT := build/signoff_runs

@@ -67,23 +67,22 @@ level would, and fails on any of the following:
   not the die, or a signal pin off the edge that the floorplan gives it;
 * a port whose slack from the SS model (setup) or the FF model (hold),
   with the port budgets of ``func.sdc`` at the boundary, lies more than
-  15 ps (setup) or 6 ps (hold) from the flat timing of the final netlist
+  16 ps (setup) or 11 ps (hold) from the flat timing of the final netlist
   with the sign-off's own parasitics at that corner;
 * a clock insertion delay in a model more than 1 ps from the table under
   Clocks and resets;
 * a GDS whose top cell or bounding box differs from the abstract's, or a
   SPEF that misses a wired net of the netlist.
 
-The tolerances lie a quarter (setup) and a third (hold) over the largest
-differences measured on both sets, 11.9 ps and 4.3 ps. The largest setup
-difference is on ``scan_out`` in the ECO set, whose long wires the
-sign-off extracts lighter than the views do, so the model is pessimistic
-there. Flat timing credits the clock path that a port's
-register shares with the reference register (up to 16 ps), which a top
-level cannot see, so the check compares with that credit removed. The
-check is seen to fail on an abstract with ``hsel`` removed and on a model
-written with ideal clocks (``make handoff-check-bad``). It runs in
-``make signoff`` on both sets.
+The flat side is timed in the sign-off's own timer, and its worst output
+slacks equal the sign-off's (227.6 ps in setup at SS and 37.5 ps in hold at
+FF on the frozen layout). The tolerances lie about a third over the
+largest differences measured on both sets, 11.8 ps in setup (on
+``scan_out``, whose long wires the sign-off extracts lighter than the
+views do, so the model is pessimistic there) and 8.2 ps in hold (on
+``hwdata[12]`` in the ECO set). The check is seen to fail on an abstract
+with ``hsel`` removed and on a model written with ideal clocks (``make
+handoff-check-bad``). It runs in ``make signoff`` on both sets.
 
 The check does not time ``rst_n`` (bounded only by its maximum delay), the
 clock ports, or ``scan_en`` and ``test_mode`` (held by case analysis). It

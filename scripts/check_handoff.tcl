@@ -47,14 +47,22 @@ if {$step eq "flat"} {
   foreach port [get_ports *] {
     set slacks([get_full_name $port]) [list [get_property $port slack_max] [get_property $port slack_min]]
   }
+  # An input that no cell reads gets a slack of its own from its budget, so it is written as untimed.
   sta::set_crpr_enabled 0
   foreach port [get_ports *] {
     set name [get_full_name $port]
+    set net [get_nets -quiet $name]
+    if {[get_property $port direction] eq "input" && ($net eq "" || [llength [get_pins -quiet -of_objects $net]] == 0)} {
+      puts $report "port $name input INF INF INF INF"
+      continue
+    }
     puts $report [join [list port $name [get_property $port direction] {*}$slacks($name)\
       [get_property $port slack_max] [get_property $port slack_min]]]
   }
 } elseif {$step eq "model"} {
-  # Place the model in a top level of its own
+  # Place the model in a top level of its own, with the abstract as its layout view
+  read_lef $tech_lef
+  read_lef [file join [file dirname $::env(CHECK_MODEL)] $top.lef]
   read_liberty $::env(CHECK_MODEL)
   read_verilog $::env(CHECK_WRAPPER)
   link_design $::env(CHECK_WRAPPER_TOP)

@@ -4,7 +4,11 @@
 HANDOFF_CHECK_DIR ?= build/handoff_check
 INTEGRATION_PAGE ?= doc/integration.rst
 PYTHON_EXE ?= python3
-HANDOFF_CHECK = $(PYTHON_EXE) scripts/check_handoff.py --pnr "$(PNR_RUN)" --integration $(INTEGRATION_PAGE)
+# The timing sessions run in OpenROAD, whose timer is the one that the sign-off runs. The layout tool's
+# own timer counts an output budget from the early arrival at its reference pin, and gave output slacks
+# 35 to 50 ps away from the sign-off's.
+HANDOFF_TIMER = openroad -threads $(FLOW_THREADS) -no_splash -exit
+HANDOFF_CHECK = $(PYTHON_EXE) scripts/check_handoff.py --timer "$(HANDOFF_TIMER)" --integration $(INTEGRATION_PAGE)
 
 .PHONY: handoff-check handoff-check-bad
 
