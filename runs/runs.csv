@@ -15,3 +15,7 @@ eco_swap_repair,eco_first.rst,ECO route,-53.5,-1664.3,9.1,,0,8970,,updated kit; 
 eco_carry_fixed_input,eco_first.rst,ECO route,-31.2,-370.0,9.1,,0,,50814,carry of 161 adders rebuilt with the carry-in always direct; one round
 eco_two_rounds_signoff,eco_first.rst,sign-off,11.1,0.0,12.2,,0,9086,51021,SIGNOFF PASS pincer_cpr_eco on the updated kit; 0 banned instances; changed share 20.2 %
 signoff_clean_checkout_eco,signoff_clean_checkout.rst,sign-off,11.1,0.0,12.2,0,0,,51021,make signoff from a clean checkout of 5f394e8; both levels SIGNOFF PASS
+full3,closing_timing.rst,sign-off,21.8,0.0,8.4,0,0,8767,48751,whole sign-off of the frozen layout with the die-area goal; outline fixed in the settings; final DEF d626c9ce80f4 unchanged; SIGNOFF PASS
+eco2,closing_timing.rst,sign-off,11.1,0.0,12.2,0,0,8969,51021,whole sign-off of the ECO layout with --release; SIGNOFF PASS
+power_split,power_ir_closing.rst,sign-off,,,,,,,,standard cells 31.6 mW of 159.5; register files loaded with 7.1 mW each; worst drop 0.99% VDD at the south window banks
+drc_eco_seed2-5,drc_extra_draws.rst,sign-off,,,,,0,,,four more DRC window draws on the ECO layout; all pass; about half of the die reached over five draws

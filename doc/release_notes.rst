@@ -1,0 +1,112 @@
+Pincer-CPR release notes
+========================
+
+Release 1.0
+-----------
+
+Release 1.0 is the first hand-off of Pincer-CPR to chip integration. It
+contains the ECO database, which is the frozen design taken to the updated
+kit, and the hand-off views written from it. The frozen design and its own
+views stay in the repository as the reference that the ECO is judged
+against.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - State
+   * - RTL
+     - frozen at commit 0060539 (``PHASES = 16``, 18 register files)
+   * - Outline
+     - 151.85 x 117.99 um, fixed in the flow settings since the RTL freeze
+   * - Layout handed off
+     - the kit-update ECO of the frozen layout, 51,021 cells
+   * - Kit
+     - ASAP7 as updated by ``eco/kit_update.py``: 102 cells banned, wire
+       capacitance raised by 12% on M1 to M5 and 8% on M6 and M7
+   * - Modes
+     - functional (``func``) and scan shift (``shift``)
+   * - Corners
+     - SS (setup), TT (power) and FF (hold), with OCV of 5%
+
+Hand-off set
+------------
+
+``make`` rebuilds everything from the committed files. The ECO's views are
+written into ``build/handoff_eco``, and the frozen design's into
+``build/handoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``pincer_cpr.gds``
+     - layout, with the register files as empty black boxes
+   * - ``pincer_cpr.lef``
+     - abstract
+   * - ``pincer_cpr_SS.lib``, ``pincer_cpr_TT.lib``, ``pincer_cpr_FF.lib``
+     - timing models, one corner per session
+   * - ``pincer_cpr_SS.spef``, ``pincer_cpr_TT.spef``, ``pincer_cpr_FF.spef``
+     - parasitics of the final layout
+   * - ``pincer_cpr.v``
+     - final netlist, scan chains stitched
+   * - ``func.sdc``, ``shift.sdc``
+     - constraints by mode
+   * - ``MANIFEST``
+     - size and SHA-256 of every file, the commit and the kit
+
+Check a set with ``make handoff-check`` before you use it. It reads the
+views back as a top level would and compares them with the layout and the
+block's flat timing (see the integration notes, View check). The
+integration notes also give the pin sides, the supply and IR budget, the
+clock insertion delays and the resets.
+
+Sign-off
+--------
+
+The ECO's configuration was run with the release bars, under which
+nothing may be open, and the frozen design's without them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Run
+     - Verdict
+   * - ``signoff/pincer_cpr.toml`` (frozen)
+     - ``full3``
+     - SIGNOFF PASS pincer_cpr: 29 passed; not applicable: frozen, antenna,
+       rebuilt, levels, faults
+   * - ``signoff/pincer_cpr_eco.toml`` (ECO)
+     - ``eco2``, ``--release``
+     - SIGNOFF PASS pincer_cpr_eco: 30 passed; not applicable: antenna,
+       rebuilt, levels, faults
+
+The own scripts passed on both layouts: floorplan, SLVT share, loop
+latency, scan shift simulation, four-state control check, the ECO check
+and the hand-off view check. Their bad inputs were rejected. The README's
+table gives the main figures.
+
+Known limitations
+-----------------
+
+* DRC ran on the 39 of the die's 192 windows that the sign-off samples
+  on a die of this size, not on the whole die. Four more draws on the ECO
+  layout passed too, and the five together reached about half of the die
+  (see the run record "DRC on further window draws").
+* The register files have only a typical Liberty view. Timing through
+  them carries a 10% derate at every corner and is an estimate, and so is
+  their power. The sign-off loads each with 7.1 mW (its view's 5.6 mW and
+  the specification's 1.5 mW), so the IR drop of 0.99% is an upper bound.
+* The register files have no layout in the kit. The GDS holds them as
+  empty black boxes, and DRC and LVS see only their LEF pins.
+* The sign-off's RTL check covers about 1,900 of its 22,501 compare points
+  (the derotation products) by 20,000 random cycles rather than by proof.
+* The three SPEF files hold the same wiring, because the kit has one set of
+  extraction rules.
+* No top-level flow has read the views. The view check stands in for it,
+  and does not time ``rst_n``, the clock ports, or shift mode from the
+  models.
+* The activity for power comes from a simulation without cell delays, so
+  glitch power is left out.

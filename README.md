@@ -9,21 +9,25 @@ cycle. A proportional-integral loop steers the NCO, and an AHB-Lite slave on
 the 400 MHz fabric clock holds the loop settings. It is built flat in ASAP7
 with 18 register-file macros.
 
-![Routed layout](runs/img/routed.png)
+![Layout of Pincer-CPR](runs/img/readme.png)
 
-The picture shows the routed design: the M9 and M8 supply straps over the
-whole block, the pins on their edges (samples west, symbols east, AHB-Lite
-north, scan south), and the keep-out at the southeast corner.
+The picture shows the routed block without its wires: the eight window
+banks along the north and south edges, the two symbol delay memories in the
+east region, the standard cells in grey, the keep-out at the southeast
+corner, and the pins on their edges (samples west, symbols east, AHB-Lite
+north, scan south).
 
-## Targets and results
+## Release 1.0
 
-The frozen design passes the whole sign-off (`SIGNOFF PASS`, run `full2`),
-and so does its kit-update ECO on the updated kit (run `eco1`); both are
-recorded in `runs/signoff.csv`, and `make signoff` repeats them from a clean
-checkout. Figures that rest on the register file's typical-only view are
+Release 1.0 hands off the kit-update ECO of the frozen design. Both the
+frozen design and the ECO pass the whole sign-off (`SIGNOFF PASS`), the
+ECO also under the release bars, and both are recorded in
+`runs/signoff.csv`. The figures below come from the sign-off runs `full3`
+(frozen) and `eco2` (ECO, `--release`) on the layouts that commit 27460ba
+builds. Figures that rest on the register file's typical-only view are
 estimates.
 
-| Target | Specification | Frozen (`full2`) | ECO (`eco1`) |
+| Target | Specification | Frozen (`full3`) | ECO, released (`eco2`) |
 |---|---|---|---|
 | Throughput | 4 symbols per cycle | 4.0 (bench `workload`) | same RTL |
 | Loop latency | at most 40 cycles | 34 | 34 |
@@ -32,15 +36,22 @@ estimates.
 | Hold at SS and FF, 8 ps | slack >= 0 | +26.4 ps SS, +8.4 ps FF | +34.0 ps SS, +12.2 ps FF |
 | Port budgets (376 ps in, 424 ps out, 1.25 ns AHB) | met | met | met |
 | Clock skew and slew | within the sign-off's bars | 13.8 ps, 30.8 ps | 12.9 ps, 31.6 ps |
-| Utilization at the floorplan | 52% of the core less the keep-out | 51.99% | outline kept |
+| Die area | at most 17,920 um2 | 17,917 um2 (151.85 x 117.99 um) | unchanged |
+| Utilization at the floorplan | 52 +/- 2% of the core less the keep-out | 52.0% | outline kept |
 | SLVT share | at most 28% of cells | 12.5% | 9.3% |
-| Static IR drop | at most 2% per rail | 0.99% | 0.99% VDD, 0.89% VSS |
-| Power at TT (workload) | estimate only | 159.5 mW | 160.3 mW |
+| Static IR drop | at most 2% per rail | 0.99% VDD, 0.89% VSS | 0.99% VDD, 0.89% VSS |
+| Power at TT (workload), standard cells | estimate only | 31.6 mW | 32.5 mW |
+| Power at TT, with the register files as the sign-off loads them | estimate only | 159.5 mW | 160.3 mW |
 | DRC, LVS, routing | clean | clean | clean |
 | Banned instances after the kit update | 0 | 3,635 | 0 |
 | Changed instances | reported | | 20.2% of the frozen cells |
-| Cells | about 52,000 placed | 48,751 (43,097 after synthesis) | 51,021 |
-| Outline | about 1.3:1 | 151.85 x 117.99 um | unchanged |
+| Cells | about 52,000 placed | 48,751 (43,079 after synthesis) | 51,021 |
+| Hand-off view check | pass | pass | pass |
+
+The sign-off loads each register file with 7.1 mW, its typical view's
+5.6 mW and the specification's 1.5 mW, so the IR drop is an upper bound and
+the total power is not the block's figure for the chip's supply plan (see
+the integration notes, Supply).
 
 ## Using the repository
 
@@ -53,8 +64,10 @@ platform.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: sign-off function checks (lock, design, bench, coverage, mutants), the flow through detailed placement with its floorplan check, equivalence of the placed netlist with the RTL, the early sign-off run on the placed design, and the own checks (SLVT share, loop latency, scan shift simulation, four-state control check), each also shown to reject a bad input |
-| `make` | the layout to GDS, its pictures, the kit-update ECO, and the hand-off views of both in `build/handoff` and `build/handoff_eco` (GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode) |
-| `make signoff` | everything from a clean checkout to GDS and the ECO, then both whole sign-off runs and the own scripts on both final layouts |
+| `make` | the layout to GDS, its pictures, the kit-update ECO, and the hand-off views of both in `build/handoff` and `build/handoff_eco` (GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC per mode, manifest) |
+| `make signoff` | everything from a clean checkout to GDS and the ECO, then both whole sign-off runs, the own scripts on both final layouts and the hand-off view check; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make handoff-check` | reads both hand-off sets back as a top level would and compares pins, port timing, insertion delay, GDS and SPEF with the layout and the sign-off |
+| `make timing-classes` | worst slack of both signed-off layouts by path class, from the sign-off runs' own parasitics, with the hold buffers by the endpoints that they serve |
 | `make bench` | every testbench run in Verilator and in the simulator |
 | `make cases` | the test vectors, from the reference model |
 
@@ -65,28 +78,39 @@ rebuilds everything in it from the committed files.
 
 - [Specification](doc/specification.rst): function bit for bit, pipeline, clocks, resets, floorplan, power.
 - [Interface](doc/interface.rst): ports, register map, responses and ordering.
-- [Integration notes](doc/integration.rst): views, pins, supply and IR budget, clocks, resets and scan for the top level.
+- [Integration notes](doc/integration.rst): views, the view check, pins, supply and IR budget, clocks, resets and scan for the top level.
+- [Release notes](doc/release_notes.rst): what release 1.0 contains, how to rebuild it, its sign-off and its known limitations.
 - [Verification](doc/verification.rst): the reference model and the testbench runs.
 - [Design review](doc/design_review.rst): the review findings and the test or run that covers each.
 - [Runs](runs/runs.csv): one row per run, with a record for each that decided something.
 
 ## Status
 
-The RTL is frozen at commit 0060539. From there on an RTL change needs a
-reason from a report, a review or a failing test, written in its commit.
+The RTL is frozen at commit 0060539, and the outline at 151.85 x 117.99 um.
+From there on an RTL change needs a reason from a report, a review or a
+failing test, written in its commit, and a netlist that leaves 52 +/- 2%
+utilization in the outline needs a new outline agreed with chip
+integration.
 
 Closed: the specification, the reference model, the full-size RTL
 (`PHASES = 16`, 18 macros), the self-checking testbench (eleven runs, all
-mutants caught, 99.5% of lines and 98.9% of branches covered), the
-constraints for both modes, scan (eight chains, flushed by the scan shift
-simulation), and the flow to a routed GDS and hand-off views, which passes
-the whole sign-off in both modes at every corner.
+mutants caught, 99.5% of lines and 99.5% of branches covered in run
+`full3`), the constraints for both modes, scan (eight chains, flushed by the
+scan shift simulation), the flow to a routed GDS, the kit-update ECO (see
+[eco/README.rst](eco/README.rst)), and the hand-off views at SS, TT and FF
+with their manifest, which `make handoff-check` reads back.
 
-The kit-update ECO is closed too: the updated kit is derived by
-`eco/kit_update.py`, the ECO stage is `flow/9_eco.tcl`, and its own sign-off
-configuration is `signoff/pincer_cpr_eco.toml` (see
-[eco/README.rst](eco/README.rst)).
+Open, each for the reason given:
 
-Open: the hand-off views have not been read back by a top-level flow, the
-DRC deck samples 39 of the die's 192 windows, and no TT timing model is
-written (SS and FF are).
+- The DRC deck runs on the windows that the sign-off samples (39 of the
+  die's 192 per draw), not on the whole die. Five draws on the ECO layout
+  reached about half of the die (see `runs/drc_extra_draws.rst`).
+- Timing and power through the register files rest on their typical-only
+  Liberty view, which is all the kit ships, so they are estimates.
+- The register files have no layout in the kit, so the GDS holds them as
+  empty black boxes, and DRC and LVS see only their LEF pins.
+- The sign-off's RTL check proves all but about 1,900 of the 22,501
+  compare points (1,906 frozen, 1,903 ECO, in the derotation products),
+  which it covers by 20,000 random cycles instead.
+- No top-level flow has read the views yet. The view check stands in for
+  it and compares them with the block's own flat timing.
