@@ -4,7 +4,8 @@ Pincer-CPR release notes
 Release 1.0
 -----------
 
-Release 1.0 is the first hand-off of Pincer-CPR to chip integration. It
+Release 1.0 (commit 17f5027) is the first hand-off of Pincer-CPR to chip
+integration. It
 contains the ECO database, which is the frozen design taken to the updated
 kit, and the hand-off views written from it. The frozen design and its own
 views stay in the repository as the reference that the ECO is judged
@@ -65,8 +66,10 @@ clock insertion delays and the resets.
 Sign-off
 --------
 
-The ECO's configuration was run with the release bars, under which
-nothing may be open, and the frozen design's without them.
+``make signoff SIGNOFF_FLAGS=--release`` was run on a clean clone of commit
+17f5027 (run ``rel1``). It rebuilt everything from the RTL, and both
+configurations passed under the release bars, under which nothing may be
+open.
 
 .. list-table::
    :header-rows: 1
@@ -75,18 +78,24 @@ nothing may be open, and the frozen design's without them.
      - Run
      - Verdict
    * - ``signoff/pincer_cpr.toml`` (frozen)
-     - ``full3``
-     - SIGNOFF PASS pincer_cpr: 29 passed; not applicable: frozen, antenna,
-       rebuilt, levels, faults
+     - ``rel1``, ``--release``
+     - SIGNOFF PASS pincer_cpr: 28 passed; not applicable: lock, frozen,
+       antenna, rebuilt, levels, faults
    * - ``signoff/pincer_cpr_eco.toml`` (ECO)
-     - ``eco2``, ``--release``
-     - SIGNOFF PASS pincer_cpr_eco: 30 passed; not applicable: antenna,
-       rebuilt, levels, faults
+     - ``rel1``, ``--release``
+     - SIGNOFF PASS pincer_cpr_eco: 29 passed; not applicable: lock,
+       antenna, rebuilt, levels, faults
 
-The own scripts passed on both layouts: floorplan, SLVT share, loop
-latency, scan shift simulation, four-state control check, the ECO check
-and the hand-off view check. Their bad inputs were rejected. The README's
-table gives the main figures.
+The lock check had nothing to compare in the clone, which stood outside the
+folder of the specification's locked files. It passed for both
+configurations in the project's own checkout of the same commit. Both
+final DEF files equal those of runs ``full3`` and ``eco2``, and every main
+figure equalled theirs. The own scripts passed on both layouts: floorplan,
+SLVT share, loop latency, scan shift simulation, four-state control check,
+the ECO check and the hand-off view check, and the bad inputs of the ECO
+check and the view check were rejected. The README's table gives the main
+figures, and the run record "Release 1.0 sign-off from a clean clone" the
+report lines.
 
 Known limitations
 -----------------

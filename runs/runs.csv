@@ -19,3 +19,5 @@ full3,closing_timing.rst,sign-off,21.8,0.0,8.4,0,0,8767,48751,whole sign-off of 
 eco2,closing_timing.rst,sign-off,11.1,0.0,12.2,0,0,8969,51021,whole sign-off of the ECO layout with --release; SIGNOFF PASS
 power_split,power_ir_closing.rst,sign-off,,,,,,,,standard cells 31.6 mW of 159.5; register files loaded with 7.1 mW each; worst drop 0.99% VDD at the south window banks
 drc_eco_seed2-5,drc_extra_draws.rst,sign-off,,,,,0,,,four more DRC window draws on the ECO layout; all pass; about half of the die reached over five draws
+rel1 frozen,release_1_0.rst,sign-off,21.8,0.0,8.4,0,0,8767,48751,make signoff SIGNOFF_FLAGS=--release on a clean clone of 17f5027; SIGNOFF PASS; DEF equal to full3
+rel1 ECO,release_1_0.rst,sign-off,11.1,0.0,12.2,0,0,8969,51021,same clean clone; SIGNOFF PASS under the release bars; DEF equal to eco2; hand-off check passes on both sets

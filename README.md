@@ -19,13 +19,14 @@ north, scan south).
 
 ## Release 1.0
 
-Release 1.0 hands off the kit-update ECO of the frozen design. Both the
-frozen design and the ECO pass the whole sign-off (`SIGNOFF PASS`), the
-ECO also under the release bars, and both are recorded in
+Release 1.0 is commit 17f5027. It hands off the kit-update ECO of the
+frozen design. Both the frozen design and the ECO pass the whole sign-off
+under the release bars (`SIGNOFF PASS`), and both are recorded in
 `runs/signoff.csv`. The figures below come from the sign-off runs `full3`
-(frozen) and `eco2` (ECO, `--release`) on the layouts that commit 27460ba
-builds. Figures that rest on the register file's typical-only view are
-estimates.
+(frozen) and `eco2` (ECO), and `make signoff SIGNOFF_FLAGS=--release` on a
+clean clone of 17f5027 (run `rel1`, see `runs/release_1_0.rst`) rebuilt
+both layouts byte for byte and gave every figure again. Figures that rest
+on the register file's typical-only view are estimates.
 
 | Target | Specification | Frozen (`full3`) | ECO, released (`eco2`) |
 |---|---|---|---|
