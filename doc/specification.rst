@@ -390,12 +390,61 @@ and its gate opens only for a block that leaves, so the outputs hold steady
 through a reset. In ``shift`` mode
 ``test_mode`` forces every gate open.
 
-The macros' clock pins hang on the register tree. Each macro has its own
-leaf buffer, fed from the level above the flip-flop leaves, which puts its
-clock pin about 40 ps after the latest flip-flop. A late macro clock makes
-hold on the macro inputs harder, not easier, so those inputs get hold
-buffers. An early one would save them at the cost of setup on the read
-path, which has about 600 ps to spare.
+Register file clocks
+~~~~~~~~~~~~~~~~~~~~
+
+Every register file input asks for 50 ps of hold at every corner, because
+the macro has only a typical view. A macro clocked after the registers that
+write it therefore needs hold buffers on most of its 104 inputs, and one
+clocked ahead of them needs none. The inputs (write data, write and read
+addresses) pay for an early clock in setup, and the read path gains the
+same amount. The macros are therefore
+clocked ahead of their earliest writer, on a branch of their own behind the
+same clock gate as the registers (``block_gate``), so that functional and
+shift behaviour are as before.
+
+The branch leaves the gate's output beside the register tree's root buffer
+and so skips the three levels of that tree below the root. Neighbouring
+register files in a row share a trunk buffer (``BUFx16f``) placed beside the
+gate, which drives a wire to a leaf buffer (``BUFx16f``) at each macro's
+clock pins. The two 25 fF clock pins of one macro load a leaf buffer like
+twenty flip-flops. The gate is sized up to ``ICGx8DC`` after the tree is
+built, so that its nine trunk buffers do not delay the register tree. The
+flow finds the gate as the common source of the macros' clock pins and the
+rows from the macros' pin positions, and names no instance.
+
+Each macro's clock must arrive inside a window at every corner. For an
+input ``p`` written by register ``w``, hold at corner ``c`` requires
+
+.. math::
+
+   A^{late}_{m} \le A^{early}_{w} + t^{min}_{cq,w} + d^{min}_{w,p} - t_{hold} - u_{hold} + r_{w,m}
+
+where ``A`` are clock arrivals at the clock pins, ``t_cq`` is the writer's
+clock-to-output, ``d`` the path from its output to ``p``, ``u_hold`` the
+8 ps hold uncertainty and ``r`` the clock reconvergence pessimism that the
+timer returns for the shared path down to the gate's output. The window
+takes ``t_hold`` as 55 ps, the Liberty's 50 ps raised by the 10% derate on
+typical-only instances, although the timer applies that derate to delays
+only. The late arrival includes the 5% late derate on the macro's own branch
+and the early one the 5% early derate on the writer's, which is what an
+offset taken from a mean arrival leaves out. The least of the bound over
+the macro's inputs is the window's latest arrival. Its earliest arrival
+comes from write setup at SS, where the early macro clock must still follow
+the latest writer's data, less the setup time and the 28 ps setup
+uncertainty. The tightest input for setup is a read address, which the slot
+counter drives through logic to all 18 macros. The read path limits the
+latest arrival too, but it gains from an early clock.
+
+The ECO keeps the tree and can only add hold buffers, so the branch is
+sized for 20 ps of hold at FF on every macro input on the flow's placement
+estimate, a guard band of 10 ps over the repair's 10 ps margin. The guard
+band was measured by timing the frozen layout on the updated kit after the
+ECO's cell swaps and before its hold repair, which the ECO stage reports.
+
+Each macro's window at SS and FF, with its arrivals, is read from the final
+layouts by the macro clock window check (``make macro-window``), which fails
+when a macro leaves its window.
 
 Resets
 ------
@@ -487,6 +536,37 @@ core reset synchronizer have an asynchronous clear and no scan twin in the
 PDK, so they are on no chain; ``test_mode`` holds their output inactive. The RTL declares
 ``scan_in[7:0]`` and ``scan_out[7:0]`` and ties the outputs low; the chains
 are stitched after placement.
+
+The chains are first stitched by place, in columns that start and end at
+the south edge, which splits the ``clk`` flip-flops into seven balanced
+chains. Once the clock tree is built, each chain is ordered again with its
+own flip-flops and ports. A scan input's hold margin at FF is its
+neighbour's clock arrival and clock-to-output less its own clock arrival and
+hold requirement, less the derate gap on the clock path that the two do not
+share. Stitched by place, neighbours mostly share a leaf, so the skew term
+is small, and the inputs that needed hold buffers were those where a lightly
+loaded neighbour (a fast output) met a high requirement. The new order
+therefore:
+
+* groups a chain's flip-flops by the clock gate above them, the latest gate
+  first, so that the chain steps from later to earlier branches;
+* within that order, swaps and moves flip-flops up to 24 places to bring
+  every scan input to a predicted 20 ps of hold at FF (the repair's 10 ps
+  margin and a 10 ps guard band), against a cost of wire that rises steeply
+  past 40 um per step;
+* keeps each chain's first and last flip-flop within 3 ps of its clock's
+  mean arrival at FF, and nearest its scan port, so that the scan ports'
+  boundary timing stays where the port budgets assume it;
+* never ends a chain on a synchronizer's first stage.
+
+About half the scan inputs cannot reach 20 ps, because their neighbours'
+clock-to-output is short wherever they are placed, and the order only
+lowers the deficit. What remains below the repair's margin gets hold
+buffers, which the run records count. The order is written by the clock
+tree stage (``flow/scan_order.py`` with ``flow/scan_order.tcl``), and the
+floorplan check holds the chains to their count, clocks, balance within one
+flip-flop, ports and last stages on every layout.
+
 
 Floorplan
 ---------

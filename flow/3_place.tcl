@@ -8,76 +8,18 @@ set block [ord::get_db_block]
 # Place at the real clock
 global_placement -timing_driven -density $place_density
 
-# Find the clock port behind a register, through clock gates, buffers and inverters
-proc clock_source {inst} {
-  set net [[$inst findITerm CLK] getNet]
-  while {$net ne "NULL"} {
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      break
-    }
-    set cell [$driver getInst]
-    set master [[$cell getMaster] getName]
-    if {[string match ICG* $master]} {
-      set net [[$cell findITerm CLK] getNet]
-    } elseif {[string match BUF* $master] || [string match INV* $master]} {
-      set net [[$cell findITerm A] getNet]
-    } else {
-      break
-    }
-  }
-  error "flow: no clock port reaches [$inst getName]"
-}
-
-# Find the register that drives a pin, through buffers and inverters
-proc driving_register {iterm} {
-  set net [$iterm getNet]
-  while {$net ne "NULL"} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set cell [$driver getInst]
-    set master [[$cell getMaster] getName]
-    if {[string match BUF* $master] || [string match INV* $master]} {
-      set net [[$cell findITerm A] getNet]
-    } elseif {[$cell findITerm CLK] ne "NULL"} {
-      return $cell
-    } else {
-      return ""
-    }
-  }
-  return ""
-}
-
 # Sort the scan flops by clock
+set domain_of [scan_flop_clocks]
 set domains [dict create clk {} hclk {}]
-foreach inst [$block getInsts] {
-  if {[$inst findITerm SI] eq "NULL"} {
-    continue
-  }
-  dict lappend domains [clock_source $inst] $inst
+dict for {inst clock} $domain_of {
+  dict lappend domains $clock $inst
 }
-set domain_of {}
 dict for {clock flops} $domains {
   puts "flow: [llength $flops] scan flops on $clock"
-  foreach inst $flops {
-    dict set domain_of $inst $clock
-  }
 }
 
-# Mark the first stages of synchronizers
-# A first stage takes its data straight from a register of the other clock; no chain may end there.
-set first_stages {}
-dict for {inst clock} $domain_of {
-  set source [driving_register [$inst findITerm D]]
-  if {$source ne "" && [dict exists $domain_of $source] && [dict get $domain_of $source] ne $clock} {
-    dict set first_stages $inst 1
-  }
-}
+# Mark the first stages of synchronizers, where no chain may end
+set first_stages [synchronizer_first_stages $domain_of]
 puts "flow: [dict size $first_stages] synchronizer first stages"
 
 # Order flops bottom up and top down in columns, so that a chain starts and ends at the south edge

@@ -1,4 +1,4 @@
-# Clock tree and timing repair
+# Clock tree, register file branch, scan order and timing repair
 
 source [file join [file dirname [info script]] kit.tcl]
 set out_dir $::env(FLOW_DIR)
@@ -31,8 +31,8 @@ proc tree_source {net} {
 }
 
 # Take the register files' clock pins off their nets
-# The tree builder would give the macros a tree of their own, clocked well ahead of the flops, so they
-# are hung on the register tree once it stands.
+# The tree builder would give the macros a tree of their own, balanced against nothing, so their branch is
+# built by hand once the register tree stands.
 set macro_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -70,70 +70,126 @@ puts "flow: scan_en drives [llength $scan_tree] buffers"
 set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -buf_list $clock_buffers -max_skew $clock_max_skew -max_slew $clock_max_slew
 
-# Collect the nets that feed register clock pins, by the head of their tree
-set leaves {}
-foreach inst [$block getInsts] {
-  set clock_pin [$inst findITerm CLK]
-  if {$clock_pin eq "NULL" || [$inst findITerm GCLK] ne "NULL"} {
-    continue
-  }
-  set net [$clock_pin getNet]
-  if {$net eq "NULL" || [dict exists $leaves $net]} {
-    continue
-  }
-  lassign [tree_source $net] source inverters
-  if {$inverters % 2 == 0} {
-    dict set leaves $net $source
-  }
+# Size up the gate in front of the register files
+# Besides the register tree's root buffer it drives one trunk buffer for each register file. The tree is
+# built first, so that the tree builder balances the registers as before.
+set gate_name [lsort -unique [lmap {inst pins} $macro_clocks {lsort -unique [dict values $pins]}]]
+if {[llength $gate_name] != 1} {
+  error "flow: the register files hang on more than one clock source: $gate_name"
 }
-
-# Give each macro a leaf buffer of its own beside the nearest leaf of its gated branch
-# Its two clock pins load a leaf as much as twenty flops, so the new buffer takes its input from the level
-# above that leaf and stands at the macro's pins, which puts the macro at the arrival of the leaf's flops.
-set buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
-set index 0
-dict for {inst pins} $macro_clocks {
-  set source [lsort -unique [dict values $pins]]
-  if {[llength $source] != 1} {
-    error "flow: the clock pins of [$inst getName] come from $source"
-  }
-  lassign [[$inst findITerm rclk] getAvgXY] found x y
-  set best ""
-  set best_distance 0
-  dict for {net head} $leaves {
-    set driver [$net getFirstOutput]
-    if {$head ne $source || $driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
-      continue
-    }
-    lassign [[$driver getInst] getLocation] dx dy
-    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    error "flow: no leaf of $source reaches [$inst getName]"
-  }
-  set parent [[[$best getFirstOutput] getInst] findITerm A]
-  set buffer [odb::dbInst_create $block $buffer_master macro_clock_buffer_$index]
-  set net [odb::dbNet_create $block macro_clock_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [$parent getNet]
-  [$buffer findITerm Y] connect $net
-  dict for {pin head} $pins {
-    [$inst findITerm $pin] connect $net
-  }
-  set box [$inst getBBox]
-  $buffer setLocation [expr {[$box xMin] - [$buffer_master getWidth]}] [expr {round($y)}]
-  $buffer setPlacementStatus PLACED
-  incr index
+set gate [$block findInst $gate_name]
+if {$gate eq "NULL" || [$gate findITerm GCLK] eq "NULL"} {
+  error "flow: the register files' clock source $gate_name is no clock gate"
 }
-puts "flow: macros hung on the register tree"
+$gate swapMaster [[ord::get_db] findMaster $macro_gate_master]
+puts "flow: $gate_name sized to $macro_gate_master"
 
-# Read the constraints again on the built tree
+# Time the built tree
 # Port budgets now count from the mean arrival at the registers, which needs the tree.
 set ::clock_tree_built 1
+read_constraints $main_sdc
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer $clock_wire_layer
+
+# Hang the register files on branches of their own from the gate
+# Neighbours in a row share a trunk buffer beside the gate, which drives the wires to a leaf buffer at each
+# macro's clock pins. The branch skips the three levels of the register tree below its root buffer, so the
+# macros are clocked ahead of the registers that write them.
+set gate_net [[$gate findITerm GCLK] getNet]
+lassign [$gate getLocation] gate_x gate_y
+set trunk_master [[ord::get_db] findMaster $macro_trunk_buffer]
+set leaf_master [[ord::get_db] findMaster $macro_clock_buffer]
+set rows {}
+set leaves 0
+set trunk_row ""
+dict for {inst pins} $macro_clocks {
+  lassign [[$inst findITerm rclk] getAvgXY] found x y
+  dict lappend rows $y [list $x $inst]
+}
+set index 0
+set trunks 0
+foreach y [lsort -integer [dict keys $rows]] {
+  set row [lsort -integer -index 0 [dict get $rows $y]]
+  foreach item $row {
+    lassign $item x inst
+    if {$index % $macros_per_trunk == 0 || $y != $trunk_row} {
+      set trunk [odb::dbInst_create $block $trunk_master macro_clock_trunk_$trunks]
+      set trunk_net [odb::dbNet_create $block macro_clock_trunk_$trunks]
+      $trunk_net setSigType CLOCK
+      [$trunk findITerm A] connect $gate_net
+      [$trunk findITerm Y] connect $trunk_net
+      $trunk setLocation [expr {$gate_x + [[$gate getMaster] getWidth]}] $gate_y
+      $trunk setPlacementStatus PLACED
+      set trunk_row $y
+      set index 0
+      incr trunks
+    }
+    incr index
+
+    set buffer [odb::dbInst_create $block $leaf_master macro_clock_buffer_[incr leaves]]
+    set net [odb::dbNet_create $block macro_clock_$leaves]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $trunk_net
+    [$buffer findITerm Y] connect $net
+    foreach pin [dict keys [dict get $macro_clocks $inst]] {
+      [$inst findITerm $pin] connect $net
+    }
+    $buffer setLocation [expr {[[$inst getBBox] xMin] - [$leaf_master getWidth]}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+  }
+}
+estimate_parasitics -placement
+puts "flow: $leaves register files hung on $gate_name through $trunks trunk buffers"
+
+# Report each register file's clock against its writers
+# The window's latest arrival is the present one plus the least hold slack of the inputs, and its earliest
+# the present one less the least setup slack of the inputs.
+set window_report [open $out_dir/6_cts.macro_window.rpt w]
+puts $window_report [format "%-40s %9s %9s %9s %9s %6s" register_file arrival_ff hold_ff hold_ss write_ss below]
+set short 0
+dict for {inst pins} $macro_clocks {
+  set name [$inst getName]
+  set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input && !is_clock"]
+  set slacks {}
+  foreach corner {fast slow} {
+    set path [find_timing_paths -path_delay min -corner $corner -to $inputs -group_path_count 1]
+    lappend slacks [get_property $path slack]
+  }
+  set setup [get_property [find_timing_paths -path_delay max -corner slow -to $inputs -group_path_count 1] slack]
+  set below 0
+  foreach pin $inputs {
+    if {[get_property $pin slack_min] < $macro_hold_target} {
+      incr below
+    }
+  }
+  incr short $below
+  puts $window_report [format "%-40s %9.1f %9.1f %9.1f %9.1f %6d" $name \
+    [get_property [get_pins $name/wclk] arrival_min_rise] {*}$slacks $setup $below]
+}
+close $window_report
+puts "flow: $short register file inputs below the hold target of $macro_hold_target ps"
+
+# Order the scan chains by clock arrival
+# Each chain keeps its flops and its ports. scan_order.py orders them so that every scan input keeps the
+# hold target with its new neighbour, with the chain's ends near the mean arrival and the scan ports.
+set domain_of [scan_flop_clocks]
+set first_stages [synchronizer_first_stages $domain_of]
+source [file join [file dirname [info script]] scan_order.tcl]
+write_scan_table $out_dir/6_cts.scan_table $out_dir/6_cts.scan_ports
+exec python3 [file join [file dirname [info script]] scan_order.py] $out_dir/6_cts.scan_table $out_dir/6_cts.scan_ports \
+  --out $out_dir/6_cts.scan_order --target $scan_hold_target --derate-gap $derate_gap --end-window $scan_end_window \
+  >@ stdout 2>@ stderr
+restitch_chains $out_dir/6_cts.scan_order
+estimate_parasitics -placement
+set short 0
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SI] ne "NULL" && [get_property [get_pins [$inst getName]/SI] slack_min] < $hold_margin} {
+    incr short
+  }
+}
+puts "flow: $short scan inputs below the hold margin of $hold_margin ps after the new order"
+
+# Read the constraints again on the finished tree
 read_constraints $main_sdc
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer $clock_wire_layer

@@ -198,9 +198,39 @@ proc banned_instances {} {
 set banned_before [banned_instances]
 puts "flow: $banned_before banned instances in the frozen layout"
 
+# Count the register file and scan inputs that the hold repair will take
+# These are the clock tree's own margins on the updated kit, before the ECO adds any buffer.
+proc count_hold_short {label} {
+  global hold_margin macro_master
+  set macro_inputs [get_pins -of_objects [get_cells -filter "ref_name == $macro_master"] -filter "direction == input && !is_clock"]
+  set scan_inputs {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst findITerm SI] ne "NULL"} {
+      lappend scan_inputs [get_pins [$inst getName]/SI]
+    }
+  }
+  foreach {class pins} [list "register file inputs" $macro_inputs "scan inputs" $scan_inputs] {
+    set short 0
+    set failing 0
+    set worst 1e9
+    foreach pin $pins {
+      set slack [get_property $pin slack_min]
+      if {$slack < $hold_margin} {
+        incr short
+      }
+      if {$slack < 0} {
+        incr failing
+      }
+      set worst [expr {min($worst, $slack)}]
+    }
+    puts [format "flow: %s, %s: %d of %d below the hold margin of %s ps, %d below zero, worst %.1f ps" $label \
+      $class $short [llength $pins] $hold_margin $failing $worst]
+  }
+}
 # Time the frozen layout on the updated kit
 remove_fillers
 report_extracted "frozen layout on the updated kit"
+count_hold_short "frozen layout on the updated kit"
 
 # Swap each banned cell for the same cell in LVT, or else RVT
 # Every banned cell has an LVT twin of the same footprint and pins, so the wires stay as routed.
@@ -229,6 +259,8 @@ puts "flow: $swapped banned cells swapped to LVT"
 
 report_extracted "after the swap"
 
+count_hold_short "after the swap"
+
 # Repair on the global routes of the updated wires
 # Setup repair aims 5 ps past zero, which the routes of the changed nets may take back.
 set eco_setup_margin 5
@@ -241,6 +273,7 @@ repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utili
 # Rebuild the worst carries and repair again
 rebuild_carries -20
 repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization -skip_buffer_removal
+count_hold_short "before the first hold repair"
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 legalize_changed $start_cells
 reroute_changed $start_cells $start_nets
@@ -252,6 +285,7 @@ global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 rebuild_carries 0
 repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization -skip_buffer_removal
+count_hold_short "before the second hold repair"
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 legalize_changed $round_cells
 reroute_changed $round_cells $round_nets

@@ -137,3 +137,71 @@ proc report_stage {name} {
   report_worst_slack -min -digits 1
   report_design_area
 }
+
+# Find the clock port behind a register, through clock gates, buffers and inverters
+proc clock_source {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$cell findITerm CLK] getNet]
+    } elseif {[string match BUF* $master] || [string match INV* $master]} {
+      set net [[$cell findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  error "flow: no clock port reaches [$inst getName]"
+}
+
+# Find the register that drives a pin, through buffers and inverters
+proc driving_register {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match BUF* $master] || [string match INV* $master]} {
+      set net [[$cell findITerm A] getNet]
+    } elseif {[$cell findITerm CLK] ne "NULL"} {
+      return $cell
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Map each scan flop to the clock port behind it
+proc scan_flop_clocks {} {
+  set domain_of {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst findITerm SI] ne "NULL"} {
+      dict set domain_of $inst [clock_source $inst]
+    }
+  }
+  return $domain_of
+}
+
+# Mark the flops that take their data straight from a register of the other clock
+proc synchronizer_first_stages {domain_of} {
+  set first_stages {}
+  dict for {inst clock} $domain_of {
+    set source [driving_register [$inst findITerm D]]
+    if {$source ne "" && [dict exists $domain_of $source] && [dict get $domain_of $source] ne $clock} {
+      dict set first_stages $inst 1
+    }
+  }
+  return $first_stages
+}

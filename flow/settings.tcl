@@ -93,7 +93,7 @@ set place_density 0.62
 # Repair
 set slew_margin 10
 set cap_margin 10
-set setup_margin 0
+set setup_margin 5
 set max_utilization 80
 
 # Detailed placement
@@ -105,10 +105,25 @@ set route_adjustment 0.25
 # times as resistive. The skew bound also keeps the registers at the ports near the mean arrival.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_wire_layer M5
-set macro_clock_buffer BUFx8_ASAP7_75t_L
 set clock_max_skew 25
 set clock_max_slew 55
 set hold_margin 10
+
+# Register file branch
+# The gate in front of the register files drives a trunk buffer for each pair of them, and a leaf buffer
+# at each macro drives its two 25 fF clock pins. The targets lie a guard band over the repair's hold
+# margin, since the kit-update ECO keeps the tree and can only add hold buffers.
+set macro_gate_master ICGx8DC_ASAP7_75t_L
+set macro_trunk_buffer BUFx16f_ASAP7_75t_L
+set macros_per_trunk 2
+set macro_clock_buffer BUFx16f_ASAP7_75t_L
+set macro_hold_target 20
+
+# Scan order
+# The derate gap is the late over the early derate of the constraints, less one.
+set scan_hold_target 20
+set scan_end_window 3
+set derate_gap 0.105
 
 # Fill
 # Plain fillers only, since decap cells placed after routing can break the spacing to wires. Each

@@ -2,12 +2,15 @@
 """Floorplan check"""
 
 import argparse
+import collections
 import fnmatch
 import os
 import re
 import sys
 
 DEF_ORIENT = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
+CORE_CLOCK = "clk"
+FABRIC_CLOCK = "hclk"
 
 
 def read_settings(path):
@@ -43,6 +46,13 @@ def tcl_dict(value):
     return {words[i]: words[i + 1].strip("{}").split() for i in range(0, len(words), 2)}
 
 
+def kit_lefs(settings):
+    platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
+    return [os.path.join(platform, "lef", name) for name in
+            ("asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef",
+             "asap7sc7p5t_28_SL_1x_220121a.lef", settings["macro_master"] + ".lef")]
+
+
 def read_lef_sizes(paths):
     """Size and class of every macro in the LEF files."""
     sizes = {}
@@ -59,6 +69,26 @@ def read_lef_sizes(paths):
             elif name and words[:1] == ["CLASS"]:
                 sizes[name][2] = " ".join(words[1:]).rstrip(" ;")
     return sizes
+
+
+def read_lef_pins(paths):
+    """Direction of every pin of every macro in the LEF files."""
+    pins = {}
+    for path in paths:
+        name = None
+        pin = None
+        for line in open(path):
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                name = words[1]
+                pins[name] = {}
+            elif name and len(words) >= 2 and words[0] == "PIN":
+                pin = words[1]
+            elif name and pin and words[:1] == ["DIRECTION"]:
+                pins[name][pin] = words[1].rstrip(";")
+            elif words[:1] == ["END"] and len(words) >= 2 and words[1] == pin:
+                pin = None
+    return pins
 
 
 def read_def(path):
@@ -110,6 +140,15 @@ def read_def(path):
         design["special_layers"] = set(re.findall(r"(?:ROUTED|NEW) (M\d+)", section.group(1)))
     section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
     design["signal_layers"] = set(re.findall(r"(?:ROUTED|NEW) (M\d+)", section.group(1))) if section else set()
+    design["nets"] = {}
+    declared = re.search(r"^NETS (\d+) ;", text, re.M)
+    design["declared_nets"] = int(declared.group(1)) if declared else 0
+    if section:
+        connection = re.compile(r"\( (\S+) (\S+) \)")
+        entry = re.compile(r"^\s*- (\S+)((?:\s+\( \S+ \S+ \))*)(?=\s*[+;])", re.M)
+        for match in entry.finditer(section.group(1)):
+            pins = [(inst.replace("\\", ""), pin) for inst, pin in connection.findall(match.group(2))]
+            design["nets"][match.group(1).replace("\\", "")] = pins
     return design
 
 
@@ -125,6 +164,223 @@ def layer_number(layer):
     return int(layer[1:]) if re.fullmatch(r"M\d+", layer) else 0
 
 
+class Netlist:
+    """Connections of a placed design, with the directions of its cells' pins."""
+
+    def __init__(self, design, lef_pins):
+        self.nets = design["nets"]
+        self.lef_pins = lef_pins
+        self.master = {name: master for name, master, *_ in design["components"]}
+        self.net_of = {}
+        for net, pins in self.nets.items():
+            for inst, pin in pins:
+                self.net_of[inst, pin] = net
+        self.clock_of_net = {}
+
+    def pins(self, inst):
+        return self.lef_pins.get(self.master.get(inst), {})
+
+    def is_buffer(self, inst):
+        return self.master.get(inst, "").startswith(("BUF", "INV"))
+
+    def output(self, inst):
+        outputs = [pin for pin, direction in self.pins(inst).items() if direction == "OUTPUT"]
+        return self.net_of.get((inst, outputs[0])) if len(outputs) == 1 else None
+
+    def driver(self, net):
+        port = None
+        for inst, pin in self.nets.get(net, []):
+            if inst == "PIN":
+                port = port or (inst, pin)
+            elif self.pins(inst).get(pin) == "OUTPUT":
+                return inst, pin
+        return port
+
+    def clock(self, inst):
+        """Clock port behind a register, through clock gates, buffers and inverters."""
+        net = self.net_of.get((inst, "CLK"))
+        walked = []
+        port = None
+        while net is not None and net not in walked:
+            if net in self.clock_of_net:
+                port = self.clock_of_net[net]
+                break
+            walked.append(net)
+            ports = [pin for cell, pin in self.nets[net] if cell == "PIN"]
+            if ports:
+                port = ports[0]
+                break
+            source = self.driver(net)
+            if source is None:
+                break
+            cell, pin = source
+            if self.master.get(cell, "").startswith("ICG") and pin == "GCLK":
+                net = self.net_of.get((cell, "CLK"))
+            elif self.is_buffer(cell) and pin == "Y":
+                net = self.net_of.get((cell, "A"))
+            else:
+                break
+        for net in walked:
+            self.clock_of_net[net] = port
+        return port
+
+    def source_register(self, inst, pin="D"):
+        """Register that drives a pin, through buffers and inverters."""
+        net = self.net_of.get((inst, pin))
+        walked = set()
+        while net is not None and net not in walked:
+            walked.add(net)
+            source = self.driver(net)
+            if source is None or source[0] == "PIN":
+                return None
+            cell = source[0]
+            if self.is_buffer(cell):
+                net = self.net_of.get((cell, "A"))
+            elif "CLK" in self.pins(cell) and not self.master[cell].startswith("ICG"):
+                return cell
+            else:
+                return None
+        return None
+
+    def fanout(self, net):
+        """Scan inputs and ports that a net reaches through buffers and inverters.
+
+        Each is returned with the pin on the net that leads to it and the count of buffers on the way."""
+        found = []
+        stack = [(net, None, 0)]
+        seen = set()
+        while stack:
+            current, entry, buffers = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for inst, pin in self.nets.get(current, []):
+                first = entry or (inst, pin)
+                if inst == "PIN":
+                    found.append(("port", pin, first, buffers))
+                elif pin == "SI":
+                    found.append(("flop", inst, first, buffers))
+                elif pin == "A" and self.is_buffer(inst) and (inst, "Y") in self.net_of:
+                    stack.append((self.net_of[inst, "Y"], first, buffers + 1))
+        return found
+
+
+def trace_chain(netlist, index, on_chain):
+    """Flops of one chain from its scan input, its buffer count, its end and its faults."""
+    source = f"scan_in[{index}]"
+    net = netlist.net_of.get(("PIN", source))
+    chain = {"flops": [], "entries": [], "buffers": 0, "end": None, "faults": []}
+    if net is None:
+        chain["faults"].append(f"chain {index}: port {source} is not connected")
+        return chain
+    while True:
+        last = chain["flops"][-1] if chain["flops"] else source
+        reached = [item for item in netlist.fanout(net) if item[0] == "flop" or item[1].startswith("scan_out[")]
+        if not reached:
+            chain["faults"].append(f"chain {index} is broken after {last}")
+            break
+        if len(reached) > 1:
+            names = ", ".join(item[1] for item in reached[:3])
+            chain["faults"].append(f"chain {index} forks after {last} into {len(reached)} ({names})")
+            break
+        kind, name, entry, buffers = reached[0]
+        chain["buffers"] += buffers
+        chain["entries"].append(entry)
+        if kind == "port":
+            chain["end"] = name
+            if name != f"scan_out[{index}]":
+                chain["faults"].append(f"chain {index} ends at {name}")
+            break
+        if name in on_chain:
+            where = "loops back" if on_chain[name] == index else f"runs into chain {on_chain[name]}"
+            chain["faults"].append(f"chain {index} {where} at {name}")
+            break
+        on_chain[name] = index
+        chain["flops"].append(name)
+        net = netlist.output(name)
+        if net is None:
+            chain["faults"].append(f"chain {index}: the output of {name} is not connected")
+            break
+    return chain
+
+
+def check_chains(design, lef_pins, settings, fail):
+    """Trace every scan chain and hold it to its clock, its balance and its ends."""
+    netlist = Netlist(design, lef_pins)
+    if len(design["nets"]) != design["declared_nets"]:
+        fail(f"{len(design['nets'])} of the {design['declared_nets']} nets were read")
+
+    # Chains and their clocks
+    core_count = int(settings["scan_chains_core"])
+    fabric = int(settings["scan_chain_fabric"])
+    if fabric < core_count:
+        fail(f"the fabric chain {fabric} is also one of the {core_count} core chains")
+    wanted = {index: CORE_CLOCK for index in range(core_count)}
+    wanted[fabric] = FABRIC_CLOCK
+    for name in sorted(pin for pins in design["nets"].values() for inst, pin in pins if inst == "PIN"):
+        match = re.fullmatch(r"scan_(?:in|out)\[(\d+)\]", name)
+        if match and int(match.group(1)) not in wanted:
+            fail(f"port {name} belongs to no chain of the settings")
+
+    # Trace each chain
+    on_chain = {}
+    lengths = {}
+    for index, clock in sorted(wanted.items()):
+        chain = trace_chain(netlist, index, on_chain)
+        flops = chain["flops"]
+        lengths[index] = len(flops)
+        clocks = collections.Counter(netlist.clock(flop) for flop in flops)
+        names = ", ".join(f"{count} on {name or 'no clock port'}" for name, count in sorted(clocks.items(), key=str))
+        print(f"  chain {index}: {len(flops)} flops ({names or 'none'}), {chain['buffers']} buffers and "
+              f"inverters, to {chain['end'] or 'no port'}")
+        for message in chain["faults"]:
+            fail(message)
+        if not flops:
+            fail(f"chain {index} holds no flop")
+        if len(clocks) > 1:
+            fail(f"chain {index} mixes clocks: {names}")
+        elif clocks and clock not in clocks:
+            fail(f"chain {index} is on {next(iter(clocks)) or 'no clock port'}, not {clock}")
+        if flops:
+            source = netlist.source_register(flops[-1])
+            if source and netlist.clock(source) != netlist.clock(flops[-1]):
+                fail(f"chain {index} ends on {flops[-1]}, the first stage of a synchronizer from {source}")
+
+    # Balance and coverage
+    core_lengths = [lengths[index] for index in range(core_count)]
+    if core_lengths and max(core_lengths) - min(core_lengths) > 1:
+        fail(f"the core chain lengths differ by {max(core_lengths) - min(core_lengths)} flops "
+             f"({min(core_lengths)} to {max(core_lengths)})")
+    scan_flops = [name for name, master, *_ in design["components"] if "SI" in lef_pins.get(master, {})]
+    missing = [name for name in scan_flops if name not in on_chain]
+    print(f"  {len(on_chain)} of {len(scan_flops)} scan flops on a chain")
+
+    # Find loops among the flops left over
+    successor = {}
+    for name in missing:
+        output = netlist.output(name)
+        reached = [item[1] for item in netlist.fanout(output) if item[0] == "flop"] if output else []
+        if len(reached) == 1:
+            successor[name] = reached[0]
+    in_loop = set()
+    for start in successor:
+        walk = []
+        current = start
+        while current in successor and current not in walk and current not in in_loop:
+            walk.append(current)
+            current = successor[current]
+        if current in walk:
+            in_loop.update(walk[walk.index(current):])
+    if in_loop:
+        fail(f"{len(in_loop)} scan flops form loops off the chains, such as {', '.join(sorted(in_loop)[:3])}")
+    missing = [name for name in missing if name not in in_loop]
+    if missing:
+        fail(f"{len(missing)} scan flops are on no chain, such as {', '.join(missing[:3])}")
+    plain = [name for name, master, *_ in design["components"]
+             if "CLK" in lef_pins.get(master, {}) and "SI" not in lef_pins[master] and not master.startswith("ICG")]
+    print(f"  {len(plain)} registers without a scan input" + (f": {', '.join(plain[:4])}" if plain else ""))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--settings", required=True)
@@ -134,10 +390,7 @@ def main():
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
-    platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
-    lefs = [os.path.join(platform, "lef", name) for name in
-            ("asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef",
-             "asap7sc7p5t_28_SL_1x_220121a.lef", settings["macro_master"] + ".lef")]
+    lefs = kit_lefs(settings)
     sizes = read_lef_sizes(lefs)
     faults = []
 
@@ -280,6 +533,10 @@ def main():
             fail(f"a signal net is routed on {layer}")
     if "M9" not in placed["special_layers"]:
         fail("the supply grid has no M9 straps")
+
+    # Scan chains
+    print("check_floorplan: scan chains")
+    check_chains(placed, read_lef_pins(lefs), settings, fail)
 
     if faults:
         print(f"check_floorplan: {len(faults)} faults")
