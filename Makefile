@@ -10,6 +10,7 @@ include flow/flow.mk
 include eco/eco.mk
 include scripts/handoff_check.mk
 include scripts/timing_classes.mk
+include scripts/abstract_check.mk
 
 SIGNOFF_CONFIG := signoff/pincer_cpr.toml
 SIGNOFF_OUT := build/signoff_runs
@@ -41,6 +42,18 @@ ci-equiv: flow-equiv
 ci-early: flow-detail
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(FLOW_DIR)/5_detail.def --out $(SIGNOFF_OUT)/early
 
+CHAINS_BAD_DIR ?= build/chains_bad
+
+# Damage a copy of the placed chains and see the floorplan check refuse it for the expected reason
+# $(1): fault, $(2): the check's message
+define chains_bad
+	python3 tests/cases/chains_bad/break_chains.py --settings flow/settings.tcl --fault $(1) \
+	  $(FLOW_DIR)/5_detail.def $(CHAINS_BAD_DIR)/$(1).def
+	! python3 scripts/check_floorplan.py --settings flow/settings.tcl --floorplan $(FLOW_DIR)/2_floorplan.def \
+	  --placed $(CHAINS_BAD_DIR)/$(1).def > $(CHAINS_BAD_DIR)/$(1).log
+	grep 'FAIL $(2)' $(CHAINS_BAD_DIR)/$(1).log
+endef
+
 # Own checks, each also run on a bad input that it must reject
 # The bad RTL for the four-state check drops the clear of the flag that gates out_valid.
 ci-checks: ci-function flow-detail
@@ -56,6 +69,14 @@ ci-checks: ci-function flow-detail
 	! $(MAKE) scan-shift-bad SCAN_BREAK=enable NETLIST=$(FLOW_DIR)/5_detail.v > /dev/null 2>&1
 	! python3 scripts/check_floorplan.py --settings flow/settings.tcl \
 	  --floorplan tests/cases/floorplan_bad/bad.def --placed tests/cases/floorplan_bad/bad.def > /dev/null
+	rm -rf $(CHAINS_BAD_DIR) && mkdir -p $(CHAINS_BAD_DIR)
+	$(call chains_bad,balance,the core chain lengths differ by 2 flops)
+	$(call chains_bad,cut,chain 0 is broken after)
+	$(call chains_bad,fork,chain 0 forks after)
+	$(call chains_bad,loop,[0-9]* scan flops form loops off the chains)
+	$(call chains_bad,clock,chain 0 mixes clocks)
+	$(call chains_bad,synchronizer,chain [0-9]* ends on .* the first stage of a synchronizer)
+	rm -f $(CHAINS_BAD_DIR)/*.def
 	@echo "checks: own checks passed and rejected their bad inputs"
 
 # Rebuild to GDS, the ECO and the hand-off views, then run both whole sign-offs, the own scripts and the
