@@ -114,7 +114,7 @@ foreach y [lsort -integer [dict keys $rows]] {
     lassign $item x inst
     if {$index % $macros_per_trunk == 0 || $y != $trunk_row} {
       set trunk [odb::dbInst_create $block $trunk_master macro_clock_trunk_$trunks]
-      set trunk_net [odb::dbNet_create $block macro_clock_trunk_$trunks]
+      set trunk_net [odb::dbNet_create $block macro_trunk_clock_$trunks]
       $trunk_net setSigType CLOCK
       [$trunk findITerm A] connect $gate_net
       [$trunk findITerm Y] connect $trunk_net
