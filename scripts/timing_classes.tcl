@@ -320,14 +320,38 @@ if {$mode eq "func" && $corner eq "FF"} {
   }
   puts "timing: [dict size $port_registers] port registers"
 
+  # Find the scan inputs: SI pins of flip-flops whose cell also has SE
+  set scan_inputs {}
+  set scan_masters {}
+  foreach pin [concat $ends(clk) $ends(hclk)] {
+    if {[get_property $pin lib_pin_name] ne "SI"} {
+      continue
+    }
+    set flop [get_cells -of_objects $pin]
+    set master [get_property $flop ref_name]
+    if {![dict exists $scan_masters $master]} {
+      dict set scan_masters $master [llength [get_pins -quiet [get_full_name $flop]/SE]]
+    }
+    if {[dict get $scan_masters $master]} {
+      dict set scan_inputs [get_full_name $pin] 1
+    }
+  }
+  if {[dict size $scan_inputs] == 0} {
+    lappend failures "no scan input found on the flip-flops"
+  }
+  puts "timing: [dict size $scan_inputs] scan inputs on [llength [dict filter $scan_masters value 1]] scan flip-flop cells"
+
   proc endpoint_class {pin} {
-    global macro_names port_registers
+    global macro_names port_registers scan_inputs
     if {[get_property $pin is_port]} {
       return port
     }
     set instance [get_full_name [get_cells -of_objects $pin]]
     if {[dict exists $macro_names $instance]} {
       return macro
+    }
+    if {[dict exists $scan_inputs [get_full_name $pin]]} {
+      return scan
     }
     if {[dict exists $port_registers $instance]} {
       return port
@@ -336,11 +360,17 @@ if {$mode eq "func" && $corner eq "FF"} {
   }
 
   # Walk each buffer forward, through further hold buffers and logic, to its endpoints
-  set per_class [dict create macro 0 port 0 other 0]
-  set by_path [dict create macro 0 port 0 other 0]
+  set buffer_classes {macro scan port other}
+  set per_class [dict create]
+  set mixed [dict create]
+  foreach kind $buffer_classes {
+    dict set per_class $kind 0
+    dict set mixed $kind 0
+  }
+  set scan_on_port_registers 0
   set endpoint_classes [dict create]
   set sinks [open $out_dir/hold_buffers.tsv w]
-  puts $sinks [join {buffer class decided_by endpoints} \t]
+  puts $sinks [join {buffer class endpoint_classes endpoints} \t]
   foreach buffer $buffers {
     set through [get_pins -of_objects $buffer -filter "direction == output"]
     set reached {}
@@ -353,40 +383,49 @@ if {$mode eq "func" && $corner eq "FF"} {
       continue
     }
 
-    # Let the tightest hold path through the buffer decide between classes
-    # A buffer on a net that feeds both a register file and an adder serves the register file, whose hold is
-    # short, although its fanout also reaches registers behind the adder.
-    set kind $kinds
-    set decided walk
-    if {[llength $kinds] > 1} {
-      set path [lindex [find_timing_paths -path_delay min -through $through -group_path_count 1 -endpoint_path_count 1] 0]
-      if {$path eq ""} {
-        lappend failures "hold buffer [get_full_name $buffer] is on no hold path"
-        continue
-      }
-      set kind [endpoint_class [get_property $path endpoint]]
-      set decided path
-      dict incr by_path $kind
+    # Rank the classes: any register file input, then scan inputs alone, then any port
+    # A buffer that also reaches registers behind logic still serves the register file, whose hold need is the
+    # short one. A buffer on a port register's scan input alone counts as scan, because the chain order sets it.
+    if {"macro" in $kinds} {
+      set kind macro
+    } elseif {$kinds eq "scan"} {
+      set kind scan
+    } elseif {"port" in $kinds} {
+      set kind port
+    } else {
+      set kind other
     }
     dict incr per_class $kind
+    if {[llength $kinds] > 1} {
+      dict incr mixed $kind
+    }
+    if {$kind eq "scan"} {
+      foreach end [dict keys $reached] {
+        if {[dict exists $port_registers [get_full_name [get_cells -of_objects [get_pins $end]]]]} {
+          incr scan_on_port_registers
+          break
+        }
+      }
+    }
     dict for {end end_kind} $reached {
       dict set endpoint_classes $end $end_kind
     }
-    puts $sinks [join [list [get_full_name $buffer] $kind $decided [join [dict keys $reached] " "]] \t]
+    puts $sinks [join [list [get_full_name $buffer] $kind $kinds [join [dict keys $reached] " "]] \t]
   }
   close $sinks
 
   set counts [open $out_dir/hold_buffer_classes.tsv w]
-  puts $counts [join {layout class buffers decided_by_path endpoints} \t]
+  puts $counts [join {layout class buffers mixed endpoints} \t]
   set total 0
-  foreach kind {macro port other} {
+  foreach kind $buffer_classes {
     set served [llength [lmap {end end_kind} $endpoint_classes { if {$end_kind ne $kind} continue; set end }]]
-    puts $counts [join [list $layout $kind [dict get $per_class $kind] [dict get $by_path $kind] $served] \t]
+    puts $counts [join [list $layout $kind [dict get $per_class $kind] [dict get $mixed $kind] $served] \t]
     puts "timing: [dict get $per_class $kind] hold buffers serve $kind endpoints\
-      ([dict get $by_path $kind] by the tightest path, $served endpoints reached)"
+      ([dict get $mixed $kind] of them also reach another class, $served endpoints reached)"
     incr total [dict get $per_class $kind]
   }
   close $counts
+  puts "timing: $scan_on_port_registers of the scan buffers feed a port register's scan input"
   if {$total != [llength $buffers] || $total == 0} {
     lappend failures "$total of [llength $buffers] hold buffers classified"
   }
