@@ -11,6 +11,7 @@ include eco/eco.mk
 include scripts/handoff_check.mk
 include scripts/timing_classes.mk
 include scripts/abstract_check.mk
+include scripts/macro_window.mk
 
 SIGNOFF_CONFIG := signoff/pincer_cpr.toml
 SIGNOFF_OUT := build/signoff_runs
@@ -79,8 +80,8 @@ ci-checks: ci-function flow-detail
 	rm -f $(CHAINS_BAD_DIR)/*.def
 	@echo "checks: own checks passed and rejected their bad inputs"
 
-# Rebuild to GDS, the ECO and the hand-off views, then run both whole sign-offs, the own scripts and the
-# hand-off check
+# Rebuild to GDS, the ECO and the hand-off views, then run both whole sign-offs, the own scripts, the
+# hand-off check, the register files' clock window and the abstract against release 1.0
 # The own scripts run even when a sign-off fails, and the target fails if any did.
 signoff: flow-gds handoff eco eco-handoff
 	status=0; \
@@ -90,6 +91,10 @@ signoff: flow-gds handoff eco eco-handoff
 	$(MAKE) signoff-eco-scripts || status=1; \
 	$(MAKE) handoff-check || status=1; \
 	$(MAKE) handoff-check-bad || status=1; \
+	$(MAKE) macro-window || status=1; \
+	$(MAKE) macro-window-bad || status=1; \
+	$(MAKE) abstract-compare || status=1; \
+	$(MAKE) abstract-compare-bad || status=1; \
 	exit $$status
 
 .PHONY: signoff-eco-scripts
