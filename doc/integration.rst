@@ -45,10 +45,12 @@ same wiring and differ only in their headers.
 
 Note the following when you time the block from its models:
 
-* The models carry no on-chip variation. Apply the top level's derate
-  (5% early and late, as in the block's own constraints) to the block's
-  cell like any other cell, or setup at the outputs reads about 15 ps
-  optimistic at SS.
+* The models' input setup and hold arcs already carry the block's own 5%
+  derates, but their clock-to-output arcs carry none. Apply the top
+  level's cell-delay derate (5% early and late, as in the block's own
+  constraints) to the block's cell like any other cell, or setup at the
+  outputs reads about 15 ps optimistic at SS. Do not add a derate on
+  timing checks, which would count the block's twice.
 * Propagate the top level's clocks into the model's clock pins. The models
   carry the block's clock tree as ``min_clock_tree_path`` and
   ``max_clock_tree_path`` arcs, and with ideal clocks the budgets would
@@ -67,7 +69,7 @@ level would, and fails on any of the following:
   not the die, or a signal pin off the edge that the floorplan gives it;
 * a port whose slack from the SS model (setup) or the FF model (hold),
   with the port budgets of ``func.sdc`` at the boundary, lies more than
-  16 ps (setup) or 11 ps (hold) from the flat timing of the final netlist
+  25 ps (setup) or 16 ps (hold) from the flat timing of the final netlist
   with the sign-off's own parasitics at that corner;
 * a clock insertion delay in a model more than 1 ps from the table under
   Clocks and resets;
@@ -76,13 +78,127 @@ level would, and fails on any of the following:
 
 The flat side is timed in the sign-off's own timer, and its worst output
 slacks equal the sign-off's (227.6 ps in setup at SS and 37.5 ps in hold at
-FF on the frozen layout). The tolerances lie about a third over the
-largest differences measured on both sets, 11.8 ps in setup (on
-``scan_out``, whose long wires the sign-off extracts lighter than the
-views do, so the model is pessimistic there) and 8.2 ps in hold (on
-``hwdata[12]`` in the ECO set). The check is seen to fail on an abstract
-with ``hsel`` removed and on a model written with ideal clocks (``make
-handoff-check-bad``). It runs in ``make signoff`` on both sets.
+FF on release 1.0's frozen layout). The check is seen to fail on an abstract with
+``hsel`` removed and on a model written with ideal clocks (``make
+handoff-check-bad``). It runs in ``make signoff`` on both sets. It prints
+the largest difference at each corner, and with ``--differences FILE`` it
+writes the flat and model slack of every compared port.
+
+Slack tolerances
+~~~~~~~~~~~~~~~~
+
+Each tolerance is the sum of the bounds of the sources below. The bounds
+add, rather than combine as a root sum of squares, because every source is
+a fixed offset of one layout and not a random error, and on one port
+several of them can make the model pessimistic together. The figures come
+from timing release 1.0's two sets (sign-off run ``rel1``) at SS and FF,
+flat and from their models.
+
+*On-chip variation.* The model writer folds the block's own derates into
+the setup and hold arcs of the inputs, and the top level's 5% cell derate
+leaves check arcs alone, so these are derated once. The clock-to-output
+arcs carry no derate. The check derates each of them by 5% as one cell,
+which is what the flat timing does to the cells and wires of the launch
+clock and the data path. Both sides take the capture edge of a budget from
+the reference register's derated arrival in the flat timing. What is left
+is 5% of the model's own error on an arc, under 0.5 ps. No port path starts
+or ends at a register file, so their 10% derate does not enter.
+
+*Clock reconvergence pessimism.* The flat timing credits none at the
+ports, because a budget's clock edge arrives as the reference register's
+arrival and not as a clock path that shares pins with the port register's.
+On an input, the shared part of the ``clk`` tree (the clock port, the
+block's clock gate and up to two buffer levels, at most 128 ps late at SS)
+therefore stays derated both ways, which costs up to 12 ps at SS. The
+models' clock tree arcs hold only the earliest and latest register and
+cannot carry a credit either. Both sides keep the same pessimism, so the
+bound is 0. The check prints the flat slack with and without the credit,
+and the two columns are equal on every port of both sets.
+
+*Table interpolation.* The check drives every input with a BUFx4 cell,
+which gives about 50 ps of transition at the clock ports and 15 ps at the
+data inputs at SS, and it loads the outputs with 4 or 10 fF. These fall
+between the points of the models' tables (40 and 80 ps of clock
+transition, 10 and 20 ps of data transition, 2.88 and 11.52 fF of load).
+Timing the model and the flat netlist at table points and halfway between
+them moved the difference by at most 1.3 ps at SS and 0.4 ps at FF.
+
+*Extraction of long port wires.* The models are written from the layout
+tool's own extraction, which uses the sign-off's extraction rules in
+another engine and puts every capacitance to ground. The flat timing reads
+the sign-off's extraction. The long wires of the port paths come out
+heavier in the models. The path to ``scan_out[6]`` runs 106 um through two
+INVx1 inverters from the derotator to the south edge, and its two longest
+wires are extracted 9% heavier for the models (7.16 against 6.58 fF and
+4.41 against 4.03 fF in the ECO set). Flat timing with the hand-off
+parasitics instead of the sign-off's moves the port slacks by up to
+10.2 ps at SS (``scan_out[6]``, ECO set) and 3.2 ps at FF.
+
+*Register pairing in the check arcs.* A model holds one setup and one hold
+arc per input and data edge, even where the input reaches registers on
+several leaves of the tree. The writer can then pair the latest data
+arrival with the earliest capture clock among those registers, and in hold
+the earliest data with the latest clock. The flat timing bounds this per
+input, as the gap between its worst slack and the slack of that pairing.
+The gap reaches 14.6 ps at SS (``haddr``, ECO set) and 9.8 ps at FF
+(``hsize``). Only the AHB-Lite inputs have it. Each of them reaches 2 to
+103 registers on ``hclk`` leaves, while ``in_sample``, ``in_valid`` and
+``scan_in`` reach one register each.
+
+*Delay calculation.* With extraction and pairing taken off, the model and
+the flat timing still differ by up to 3.1 ps at SS and 4.6 ps at FF
+(``hwdata[12]``, ECO set). This residue includes the interpolation above
+and comes from the model writer's own delay calculation. It is measured on
+release 1.0's sets, not derived.
+
+The largest extraction difference falls on the outputs and the largest
+pairing gap on the inputs, so the two are added port by port, and the
+largest sum (``haddr[1]`` at SS and ``hsize[0]`` at FF, both in the ECO
+set) enters the tolerance. The tolerance is that sum plus the on-chip
+variation and the delay calculation, rounded up to a whole ps. Without the
+pairing and the delay calculation the bounds would add up to 12 ps in setup
+and 4 ps in hold, below the 8.2 ps that ``hwdata[12]`` of the ECO set shows
+in hold.
+
+.. list-table:: Bounds of the slack difference between model and flat timing
+   :header-rows: 1
+
+   * - Source
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+   * - on-chip variation
+     - 0.5
+     - 0.5
+   * - clock reconvergence pessimism
+     - 0
+     - 0
+   * - delay calculation, with table interpolation
+     - 3.1
+     - 4.6
+   * - extraction, largest on one port
+     - 10.2
+     - 3.2
+   * - register pairing, largest on one port
+     - 14.6
+     - 9.8
+   * - extraction and register pairing, largest sum on one port
+     - 21.1
+     - 10.4
+   * - tolerance
+     - 25
+     - 16
+   * - largest difference, release 1.0 frozen set
+     - 10.7 (``scan_out[6]``)
+     - 5.6 (``hresetn``)
+   * - largest difference, release 1.0 ECO set
+     - 11.8 (``scan_out[6]``)
+     - 8.2 (``hwdata[12]``)
+
+Release 1.1's sets differ by at most 14.4 ps in setup (``out_valid``,
+ECO set) and 8.5 ps in hold (``hwdata[2]``, ECO set), against the sign-off
+runs ``full11`` and ``eco11``.
+The bounds of extraction, pairing and delay calculation were measured on
+release 1.0's layouts, and new wires or a new clock tree can move them.
 
 The check does not time ``rst_n`` (bounded only by its maximum delay), the
 clock ports, or ``scan_en`` and ``test_mode`` (held by case analysis). It
@@ -172,9 +288,9 @@ this table.
      - FF (ps)
    * - frozen
      - ``clk``
-     - 183
-     - 136
-     - 110
+     - 156
+     - 118
+     - 98
    * - frozen
      - ``hclk``
      - 68
@@ -182,22 +298,28 @@ this table.
      - 41
    * - ECO
      - ``clk``
-     - 187
-     - 139
-     - 112
+     - 158
+     - 120
+     - 99
    * - ECO
      - ``hclk``
      - 69
      - 51
      - 41
 
-At SS the registers of ``clk`` lie between 155 and 211 ps in the frozen
-set (159 and 215 ps in the ECO set). The port budgets count from the mean
-clock arrival at the registers that meet the ports, with the port's own
-driving cell. The sign-off measured that mean at 198 ps (SS), 144 ps (TT)
-and 115 ps (FF) on ``clk``, and 103, 73 and 56 ps on ``hclk`` (frozen
-layout, run ``full3``). A top level that balances its own tree to the
-block must add these latencies.
+The earliest ``clk`` pin in the models is a register file's clock pin
+(111 ps at SS in the frozen set), because the register files are clocked
+ahead of the registers (specification, Register file clocks), so the
+midpoint lies below the registers' own mean. The port budgets count from
+the mean clock arrival at the registers that meet the ports, with the
+port's own driving cell. The view check's flat sessions measured that mean
+at 221 ps (SS) and 128 ps (FF) on ``clk``, and 103 and 56 ps on ``hclk``,
+in the frozen set, and at 226, 131, 105 and 57 ps in the ECO set (sign-off
+runs ``full11`` and ``eco11``). TT was not measured. The mean on ``clk``
+lies 23 ps later at SS than in release 1.0 (198 ps), since the sized clock
+gate loads the clock port and the registers behind it moved about 9 ps at
+FF. A top level that balances its own tree to the block must add these
+latencies.
 
 ``rst_n`` is asynchronous and must stay low for at least 16 ``clk`` and 4
 ``hclk`` cycles. ``hresetn`` must be deasserted in step with ``hclk`` and

@@ -15,10 +15,11 @@ import sys
 from check_floorplan import read_settings, tcl_dict
 from handoff_manifest import sha256
 
-# Model and flat port slacks may differ by this many ps. The frozen and ECO sets differed by at most 11.8 ps in
-# setup at SS (scan_out, whose long wires the sign-off extracts lighter than the views do) and 8.2 ps in hold
-# at FF (hwdata[12] of the ECO set), so each bound lies about a third over that.
-SLACK_TOLERANCE = {"setup": 16.0, "hold": 11.0}
+# Model and flat port slacks may differ by this many ps. The bounds of the sources add, because on one port
+# they can all shift the slack the same way: on-chip variation 0.5, clock reconvergence 0, the model writer's
+# delay calculation and table interpolation 3.1 (setup) and 4.6 (hold), and the largest sum on one port of
+# the extraction difference and the register pairing in the model's check arcs, 21.1 and 10.4.
+SLACK_TOLERANCE = {"setup": 25.0, "hold": 16.0}
 
 # The integration page gives insertion delays in whole ps.
 INSERTION_TOLERANCE = 1.0
@@ -345,6 +346,9 @@ def compare_timing(args, folder, top, netlist, nets, terminals):
         signoff_gds = [digest for name, digest in inputs.items() if name.endswith(".gds")]
     own_gds = sha256(os.path.join(folder, f"{top}.gds"))
     wrapper_top = wrapper(netlist, top, os.path.join(args.work, "wrapper.v"))
+    differences = open(args.differences, "w") if args.differences else None
+    if differences:
+        differences.write("corner check port flat_ps model_ps difference_ps\n")
 
     for corner, check in TIMED:
         # Take the sign-off's parasitics where its run is finished and of this layout
@@ -379,7 +383,7 @@ def compare_timing(args, folder, top, netlist, nets, terminals):
         # shares with the reference register is what a top level can see
         column = 0 if check == "setup" else 1
         progress(f"{check} slack at {corner} by port (ps)")
-        print(f"  {'port':<12} {'timed':>7} {'flat':>9} {'no credit':>9} {'model':>9} {'worst diff':>10}")
+        print(f"  {'port':<12} {'timed':>7} {'flat':>9} {'no credit':>9} {'model':>9} {'worst diff':>10}  at")
         unmatched = sorted(port for port in budgeted if port not in flat or port not in model)
         if unmatched:
             fail(f"timing: no slack for {' '.join(unmatched[:5])} in one of the sessions")
@@ -387,6 +391,7 @@ def compare_timing(args, folder, top, netlist, nets, terminals):
         for port in sorted(budgeted - set(unmatched)):
             groups[bus_of(port)].append((flat[port][column], flat[port][column + 2], model[port][column], port))
         limit = SLACK_TOLERANCE[check]
+        compared = []
         for bus, rows in sorted(groups.items()):
             timed = [row for row in rows if not (math.isinf(row[1]) and math.isinf(row[2]))]
             finite = [row for row in timed if not math.isinf(row[1]) and not math.isinf(row[2])]
@@ -396,7 +401,8 @@ def compare_timing(args, folder, top, netlist, nets, terminals):
                 worst = max(finite, key=lambda row: abs(row[2] - row[1]))
                 print(f"  {bus:<12} {len(finite):>3}/{len(rows):<3} {min(row[0] for row in finite):9.1f} "
                       f"{min(row[1] for row in finite):9.1f} {min(row[2] for row in finite):9.1f} "
-                      f"{worst[2] - worst[1]:+10.1f}")
+                      f"{worst[2] - worst[1]:+10.1f}  {worst[3]}")
+                compared += finite
             lonely = [row[3] for row in timed if row not in finite]
             if lonely:
                 fail(f"timing: {bus} {check} at {corner}: {' '.join(lonely)} timed in one session only")
@@ -404,9 +410,19 @@ def compare_timing(args, folder, top, netlist, nets, terminals):
             if apart:
                 fail(f"timing: {bus} {check} at {corner}: {len(apart)} of {len(finite)} bits more than {limit:.0f} ps "
                      f"apart, {worst[3]} model {worst[2]:.1f} ps and flat {worst[1]:.1f} ps")
+        if not compared:
+            fail(f"timing: no port has a {check} slack at {corner} in both sessions")
+        else:
+            worst = max(compared, key=lambda row: abs(row[2] - row[1]))
+            print(f"  largest difference {worst[2] - worst[1]:+.1f} ps at {worst[3]}, tolerance {limit:.0f} ps")
+        if differences:
+            for row in compared:
+                differences.write(f"{corner} {check} {row[3]} {row[1]:.3f} {row[2]:.3f} {row[2] - row[1]:+.3f}\n")
         others = sorted(port for port, slacks in flat.items() if port not in budgeted
                         and not all(math.isinf(value) for value in slacks[:2]))
         print(f"  not compared, since they have no budget: {' '.join(others)}")
+    if differences:
+        differences.close()
 
 
 # Main
@@ -421,6 +437,7 @@ def main():
     parser.add_argument("--integration", default="doc/integration.rst")
     parser.add_argument("--timer", required=True, help="command that runs an OpenROAD Tcl script")
     parser.add_argument("--work", required=True, help="scratch folder")
+    parser.add_argument("--differences", help="file for the flat and model slack of every compared port")
     args = parser.parse_args()
     os.makedirs(args.work, exist_ok=True)
     folder = args.folder
