@@ -131,3 +131,79 @@ top-level testbench (see Pincer-CPR verification).
      - serious
      - ``test_mode`` holds the synchronized reset inactive through an OR
      - sign-off ``crossings`` (run ``full2``)
+
+Release 1.1
+-----------
+
+Release 1.0's closing timing record showed that the plan had clocked the
+register files late, which is the first row below. The change that moved
+them ahead of their writers and reordered the scan chains was then read by
+a reviewer who had no part in it, against the requirements, the
+specification's clocking and scan sections and the flow. Rows R17 to R21
+come from the plan's own review of the change, and rows T1 to T6 from that
+reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R17
+     - the plan clocked the macros late to save hold buffers, but a later capture edge raises every input's hold need: 1,812 of the ECO layout's 3,664 hold buffers (frozen 1,735 of 2,821) serve register-file inputs
+     - serious
+     - the macros hang on a branch of their own from the gate's output, ahead of the registers that write them
+     - ``make timing-classes``: hold buffers by endpoint class, release 1.0 beside 1.1
+   * - R18
+     - an offset from the writers' mean arrival leaves the inputs driven from the earliest leaf short, and the late and early derates on the unshared branches cost 10 to 13 ps
+     - serious
+     - the window is set from each input's own writer with the sign-off's derates and CRPR; the flow reports each macro's least hold slack at FF
+     - ``make macro-window`` on both final layouts at SS and FF
+   * - R19
+     - a window sized with no margin on the frozen kit is eaten by the kit update, since the ECO keeps the tree and can only add hold buffers
+     - serious
+     - 10 ps of guard band over the repair's 10 ps margin, for macro and scan inputs; the ECO stage reports both classes on the updated kit after its swaps and before each hold repair
+     - ECO stage log, then ``make timing-classes`` on the ECO layout
+   * - R20
+     - an unchanged SLVT count is a larger share once hold buffers are removed
+     - minor
+     - the target is an SLVT count no higher than release 1.0's, and at most 28% of cells
+     - SLVT check on both layouts, count and share in the release figures
+   * - R21
+     - chains ordered from later to earlier leaves put the scan ports on the tree's extremes, 56 ps of hold apart at SS between two chained slices
+     - moderate
+     - each chain's first and last flip-flop lie within 3 ps of the mean arrival at FF and nearest its scan port; views and insertion delays are written again
+     - view check on both sets, sign-off hold on the scan ports in ``shift``, scan shift simulation
+   * - T1
+     - the ECO's hold repair also pads endpoints that lie a few ps above its 10 ps margin, so a count at 10 ps predicted no buffer where release 1.0's ECO added 465
+     - moderate
+     - the guard band is judged by the buffers that the ECO adds by class, not by the count at the margin alone
+     - ``make timing-classes`` on the ECO layout
+   * - T2
+     - the frozen layout's setup at the flow's last report fell from 17.1 to 11.2 ps, short of release 1.0's sign-off figure
+     - serious
+     - the repairs aim 5 ps past zero in setup
+     - sign-off ``slack`` at SS on both layouts
+   * - T3
+     - the specification promised every scan input a predicted 15 ps, but 308 stayed below it and the settings asked 20 ps
+     - moderate
+     - the specification states the 20 ps as an aim that about half the inputs cannot reach, and the clock tree stage reports the inputs left under the repair's margin
+     - clock tree stage log, scan-only row of ``make timing-classes``
+   * - T4
+     - the window check judged a margin that excluded each writer's logic and wire against the timer's 50 ps hold, so it failed macros that need no buffer and passed one 2 ps outside the plan's 55 ps
+     - moderate
+     - the margin is the hold slack less the delay that hold buffers add, judged against 55 ps
+     - ``make macro-window`` on both layouts, and on release 1.0's views, which it refuses
+   * - T5
+     - the specification said the read path pays for an early clock; it is the inputs that pay and the read path that gains
+     - minor
+     - text corrected, with the read address as the tightest input
+     - ``make macro-window`` (input and read setup at SS)
+   * - T6
+     - the 40 um wire limit of the scan order is a cost, and four steps exceed it (98 um the longest)
+     - minor
+     - the specification states it as a cost that rises steeply past 40 um
+     - floorplan check of the chains; routing DRC in the sign-off
