@@ -1,6 +1,84 @@
 Pincer-CPR release notes
 ========================
 
+Release 1.1
+-----------
+
+Release 1.1 keeps release 1.0's RTL, outline, pins, macro places and
+abstract, and changes only how the layout clocks the register files and
+orders the scan chains. It removes most of release 1.0's hold buffers.
+
+* The register files hang on a branch of their own from the output of the
+  datapath's clock gate, ahead of the registers that write them, instead
+  of behind the register tree (specification, Register file clocks). The
+  gate is sized up to ``ICGx8DC`` once the tree is built.
+* Each scan chain keeps its flip-flops and ports and is ordered again
+  after the clock tree, grouped by clock gate and with local moves that
+  raise the scan inputs' hold at FF, and with its ends near the mean clock
+  arrival and the scan ports (specification, Scan).
+* The clock tree and routing repairs aim 5 ps past zero in setup.
+* The ECO recipe is unchanged and runs on the new frozen database.
+
+What a top level must reload
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The abstract (``pincer_cpr.lef``) has release 1.0's outline, pins, layers,
+obstructions and supply pins exactly, which ``make abstract-compare``
+checks against release 1.0's views rebuilt from their commit. Placement,
+pin access and the supply grid of a top level therefore stay as they are.
+Reload everything else from the release 1.1 set:
+
+* the timing models at SS, TT and FF, whose clock trees and port arcs
+  changed;
+* the parasitics, the netlist (new clock buffers, scan order and hold
+  buffers) and the GDS;
+* the clock insertion delays of the integration notes, if the top level
+  balances its tree to the block;
+* the scan chain order, for test pattern generation, from the netlist.
+
+The constraints by mode are unchanged apart from the clock arrivals that
+the port budgets take from the layout.
+
+Sign-off of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` in the project's checkout (runs ``full11`` and ``eco11``)
+gave ``SIGNOFF PASS`` for both configurations, and every own script passed
+on both layouts, the register file clock window and the abstract comparison
+among them. The run record "Release 1.1 sign-off" gives the report lines and
+the figures by class, and the README the targets. Every target is met in
+both layouts except the ECO layout's SLVT count, 6,091 against release
+1.0's 4,764, which ``signoff/pending`` lists with its cause.
+
+Known limitations of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Those of release 1.0 below still hold. In addition:
+
+* The ECO layout's SLVT count is over release 1.0's, although its share
+  (12.5%) is far under the 28% limit.
+* The registers behind the datapath's clock gate come about 5 ps after the
+  other branches of ``clk`` at FF, so hold buffers on other registers rose
+  (286 frozen, 309 ECO, against 95 and 199).
+* The mean clock arrival at the port registers of ``clk`` is 23 ps later
+  at SS than in release 1.0 (221 ps frozen, 226 ps ECO).
+* The clock window check takes the register files' hold from their
+  typical-only view, and the window is an estimate like every figure that
+  rests on that view.
+
+Rebuilding release 1.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make release-1-0-views`` adds a detached worktree of commit 17f5027 under
+``build/release_1_0`` (or the folder that you give as ``RELEASE_1_0_DIR``)
+and runs ``make handoff eco-handoff`` there, with its own build folder. The
+flow repeats exactly, so the abstracts, models, netlists, parasitics and
+constraints equal release 1.0's hand-off sets byte for byte. The GDS files
+differ only in the dates of their library and structure records. You can
+also check out 17f5027 and run ``make`` or ``make signoff`` as release
+1.0's notes below describe.
+
+
 Release 1.0
 -----------
 

@@ -441,10 +441,119 @@ sized for 20 ps of hold at FF on every macro input on the flow's placement
 estimate, a guard band of 10 ps over the repair's 10 ps margin. The guard
 band was measured by timing the frozen layout on the updated kit after the
 ECO's cell swaps and before its hold repair, which the ECO stage reports.
+There the least register file input kept 16.5 ps at FF and none lay under
+the margin, where release 1.0's ECO had added 77 buffers on these inputs.
+The ECO's repair still added three, because it also takes endpoints a few
+ps above its margin (26 against 23 in the frozen layout).
 
-Each macro's window at SS and FF, with its arrivals, is read from the final
-layouts by the macro clock window check (``make macro-window``), which fails
-when a macro leaves its window.
+The macro clock window check (``make macro-window``) reads every macro's
+arrivals and window at SS and FF from each final layout and fails when a
+macro leaves its window. The window's latest arrival is the late arrival
+plus the least input margin less the 5 ps between the timer's hold and the
+55 ps above, and its earliest arrival is the early arrival less the least
+input setup slack. A negative earliest arrival only says how far the input
+setup would let the clock move. In the frozen layout the least margin at FF
+is 14.0 ps (lane 8), and 10.3 ps in the ECO layout.
+
+.. list-table:: Register file clock windows, frozen layout (run ``full11``, ps)
+   :header-rows: 1
+
+   * - Register file
+     - SS arrival
+     - SS window
+     - FF arrival
+     - FF window
+   * - ``lane[0] bank``
+     - 143 to 174
+     - -92 to 257
+     - 85 to 103
+     - -452 to 116
+   * - ``lane[1] bank``
+     - 143 to 174
+     - -93 to 267
+     - 85 to 102
+     - -454 to 119
+   * - ``lane[2] bank``
+     - 137 to 168
+     - -95 to 259
+     - 81 to 98
+     - -455 to 116
+   * - ``lane[3] bank``
+     - 137 to 168
+     - -97 to 263
+     - 81 to 97
+     - -458 to 117
+   * - ``lane[4] bank``
+     - 138 to 168
+     - -101 to 259
+     - 81 to 98
+     - -461 to 115
+   * - ``lane[5] bank``
+     - 138 to 169
+     - -105 to 268
+     - 81 to 98
+     - -465 to 120
+   * - ``lane[6] bank``
+     - 142 to 174
+     - -110 to 256
+     - 85 to 102
+     - -470 to 114
+   * - ``lane[7] bank``
+     - 143 to 174
+     - -227 to 259
+     - 85 to 103
+     - -518 to 116
+   * - ``lane[8] bank``
+     - 146 to 178
+     - -186 to 253
+     - 88 to 106
+     - -475 to 115
+   * - ``lane[9] bank``
+     - 146 to 177
+     - -187 to 258
+     - 88 to 106
+     - -476 to 117
+   * - ``lane[10] bank``
+     - 138 to 168
+     - -188 to 250
+     - 81 to 98
+     - -477 to 113
+   * - ``lane[11] bank``
+     - 137 to 168
+     - -191 to 258
+     - 80 to 97
+     - -480 to 117
+   * - ``lane[12] bank``
+     - 136 to 166
+     - -195 to 266
+     - 79 to 96
+     - -483 to 119
+   * - ``lane[13] bank``
+     - 136 to 167
+     - -199 to 257
+     - 80 to 96
+     - -487 to 116
+   * - ``lane[14] bank``
+     - 140 to 171
+     - -205 to 257
+     - 83 to 100
+     - -492 to 116
+   * - ``lane[15] bank``
+     - 141 to 172
+     - -213 to 260
+     - 83 to 101
+     - -499 to 116
+   * - ``symbol delay [0]``
+     - 144 to 175
+     - -237 to 272
+     - 86 to 104
+     - -535 to 125
+   * - ``symbol delay [1]``
+     - 144 to 175
+     - -236 to 264
+     - 87 to 104
+     - -533 to 126
+
 
 Resets
 ------

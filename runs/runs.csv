@@ -21,3 +21,10 @@ power_split,power_ir_closing.rst,sign-off,,,,,,,,standard cells 31.6 mW of 159.5
 drc_eco_seed2-5,drc_extra_draws.rst,sign-off,,,,,0,,,four more DRC window draws on the ECO layout; all pass; about half of the die reached over five draws
 rel1 frozen,release_1_0.rst,sign-off,21.8,0.0,8.4,0,0,8767,48751,make signoff SIGNOFF_FLAGS=--release on a clean clone of 17f5027; SIGNOFF PASS; DEF equal to full3
 rel1 ECO,release_1_0.rst,sign-off,11.1,0.0,12.2,0,0,8969,51021,same clean clone; SIGNOFF PASS under the release bars; DEF equal to eco2; hand-off check passes on both sets
+explore,macro_branch_scan_order.rst,clock tree,,,,,,,,register file branches timed on release 1.0's tree before repair; trunk per pair of macros on a sized gate chosen
+flow11,macro_branch_scan_order.rst,clock tree,5.6,,,,,,,gate sized before the tree: seven-level tree and the gated registers 28 ps late; 846 hold buffers at the clock tree stage
+flow11b,macro_branch_scan_order.rst,routing,11.2,0.0,10.2,0,0,,46626,scan chains grouped by clock gate; ECO 1130 hold buffers and 5892 SLVT (flow's counts)
+flow11c,macro_branch_scan_order.rst,routing,17.3,0.0,10.1,0,0,,46772,scan target 20 ps and setup margin 5 ps; became release 1.1's flow
+full11a,release_1_1.rst,sign-off,,,,,,,,stopped in gate-level simulation: trunk buffer and net of the same name
+full11,release_1_1.rst,sign-off,22.9,0.0,9.8,0,0,8610,46772,make signoff --record; SIGNOFF PASS; 649 hold buffers; view check failed on the old insertion table until it was renewed
+eco11,release_1_1.rst,sign-off,12.5,0.0,14.0,0,0,8813,48905,same run; SIGNOFF PASS; 920 hold buffers; SLVT 6091 over release 1.0's 4764

@@ -17,6 +17,43 @@ east region, the standard cells in grey, the keep-out at the southeast
 corner, and the pins on their edges (samples west, symbols east, AHB-Lite
 north, scan south).
 
+## Release 1.1
+
+Release 1.1 keeps release 1.0's RTL, outline, pins, macro places and
+abstract, and clocks the 18 register files ahead of the registers that
+write them, on a branch of their own from the datapath's clock gate. Each
+scan chain is ordered again after the clock tree by clock arrival and hold
+margin. Most of release 1.0's hold buffers are gone. The sign-off runs
+`full11` (frozen) and `eco11` (ECO) gave `SIGNOFF PASS` for both
+configurations in the project's checkout, with every own script passing
+(see `runs/release_1_1.rst`). The hold buffer, class and SLVT figures come
+from `make timing-classes` on those runs' own parasitics. Figures that rest
+on the register file's typical-only view are estimates.
+
+| Figure | Target | Release 1.0, ECO (frozen) | Release 1.1, ECO (frozen) |
+|---|---|---|---|
+| Hold buffers on register-file inputs | at most a tenth of 1.0's | 1,812 (1,735) | 26 (23) |
+| Hold buffers on scan inputs only | at most a quarter of 1.0's | 1,094 (531); 1,280 (677) with port registers' scan inputs | 210 (85), port registers' scan inputs included |
+| Hold buffers in all | at most 1,300 (1,000) | 3,664 (2,821) | 920 (649) |
+| Setup WNS at SS, `func` | no worse than 1.0's | +11.1 ps (+21.8 ps) | +12.5 ps (+22.9 ps) |
+| Register-file read, setup at SS | reported | +68.0 ps (+89.3 ps) | +147.8 ps (+157.0 ps) |
+| Register-file inputs, setup at SS | at least 0 | +176.8 ps (+205.8 ps) | +207.8 ps (+232.1 ps) |
+| SLVT instances and share | no more than 1.0's, at most 28% | 4,764, 9.3% (6,118, 12.5%) | **6,091**, 12.5% (5,856, 12.5%), missed in the ECO layout |
+| Cells | reported | 51,021 (48,751) | 48,905 (46,772) |
+| Standard-cell power at TT, workload | reported | 32.5 mW (31.6 mW) | 32.6 mW (31.4 mW) |
+| ECO changed share, banned instances | reported, 0 | 20.2%, 0 | 19.9%, 0 |
+| Hold at SS and FF | slack >= 0 | +34.0 ps, +12.2 ps (+26.4 ps, +8.4 ps) | +38.3 ps, +14.0 ps (+25.5 ps, +9.8 ps) |
+| Static IR drop | at most 2% per rail | 0.99% (0.99%) | 0.99% (0.99%) |
+| Abstract against release 1.0 | unchanged | | unchanged (outline, 304 pins with their shapes, obstructions, supply pins) |
+
+The ECO layout carries more SLVT cells than release 1.0's because the
+unchanged ECO recipe's setup repair puts more cells back in SLVT after the
+banned cells are swapped out. The miss stays listed in `signoff/pending`
+with its cause (see `runs/release_1_1.rst`). The scan-only count follows
+the rule of the timing record, under which a buffer that serves only a
+port register's scan input counts as scan-only. Release 1.0's closing
+record counted those under port registers, which gave its 1,094 and 531.
+
 ## Release 1.0
 
 Release 1.0 is commit 17f5027. It hands off the kit-update ECO of the
@@ -66,9 +103,11 @@ platform.
 |---|---|
 | `make ci` | the test command: sign-off function checks (lock, design, bench, coverage, mutants), the flow through detailed placement with its floorplan check, equivalence of the placed netlist with the RTL, the early sign-off run on the placed design, and the own checks (SLVT share, loop latency, scan shift simulation, four-state control check), each also shown to reject a bad input |
 | `make` | the layout to GDS, its pictures, the kit-update ECO, and the hand-off views of both in `build/handoff` and `build/handoff_eco` (GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC per mode, manifest) |
-| `make signoff` | everything from a clean checkout to GDS and the ECO, then both whole sign-off runs, the own scripts on both final layouts and the hand-off view check; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff` | everything from a clean checkout to GDS and the ECO, then both whole sign-off runs, the own scripts on both final layouts, the hand-off view check, the register file clock window and the abstract comparison, each also shown to reject a bad input; `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make handoff-check` | reads both hand-off sets back as a top level would and compares pins, port timing, insertion delay, GDS and SPEF with the layout and the sign-off |
-| `make timing-classes` | worst slack of both signed-off layouts by path class, from the sign-off runs' own parasitics, with the hold buffers by the endpoints that they serve |
+| `make timing-classes` | worst slack of both signed-off layouts by path class, from the sign-off runs' own parasitics, with the hold buffers by the endpoints that they serve and the release figures (`TIMING_BASELINE=` an earlier run's folder sets it beside) |
+| `make macro-window` | every register file's clock arrival and window at SS and FF on both signed-off layouts, with each input's hold margin against its own writer |
+| `make abstract-compare` | both hand-off abstracts against release 1.0's, rebuilt from commit 17f5027 by `make release-1-0-views` |
 | `make bench` | every testbench run in Verilator and in the simulator |
 | `make cases` | the test vectors, from the reference model |
 
@@ -80,7 +119,7 @@ rebuilds everything in it from the committed files.
 - [Specification](doc/specification.rst): function bit for bit, pipeline, clocks, resets, floorplan, power.
 - [Interface](doc/interface.rst): ports, register map, responses and ordering.
 - [Integration notes](doc/integration.rst): views, the view check, pins, supply and IR budget, clocks, resets and scan for the top level.
-- [Release notes](doc/release_notes.rst): what release 1.0 contains, how to rebuild it, its sign-off and its known limitations.
+- [Release notes](doc/release_notes.rst): what releases 1.1 and 1.0 contain, what a top level must reload, how to rebuild release 1.0, their sign-off and known limitations.
 - [Verification](doc/verification.rst): the reference model and the testbench runs.
 - [Design review](doc/design_review.rst): the review findings and the test or run that covers each.
 - [Runs](runs/runs.csv): one row per run, with a record for each that decided something.
@@ -101,7 +140,16 @@ scan shift simulation), the flow to a routed GDS, the kit-update ECO (see
 [eco/README.rst](eco/README.rst)), and the hand-off views at SS, TT and FF
 with their manifest, which `make handoff-check` reads back.
 
+Release 1.1 (clocking of the register files and the scan order) is
+signed off in the project's checkout (runs `full11` and `eco11`). Not yet
+done for it: `make signoff SIGNOFF_FLAGS=--release` on a clean clone of
+its commit.
+
 Open, each for the reason given:
+
+- The ECO layout of release 1.1 holds 6,091 SLVT cells, over release 1.0's
+  4,764, because the unchanged ECO recipe's setup repair puts more cells
+  back in SLVT (listed in `signoff/pending` as `slvt_count_eco`).
 
 - The DRC deck runs on the windows that the sign-off samples (39 of the
   die's 192 per draw), not on the whole die. Five draws on the ECO layout
