@@ -211,6 +211,12 @@ of 1,293 in the ECO), since a scan input is often wired straight from the
 next flip-flop. The ECO adds 843 buffers, two thirds of them on scan inputs.
 No hold buffer serves an output port directly.
 
+The timing record now counts scan-only buffers as a row of their own,
+after register-file inputs and before port registers. A buffer that serves
+only a port register's scan input then counts as scan-only too, which
+gives 677 (frozen) and 1,280 (ECO) for these layouts, with 314 and 373 on
+port registers (see the run record "Release 1.1 sign-off").
+
 Not covered
 -----------
 
