@@ -57,17 +57,19 @@ endef
 
 # Own checks, each also run on a bad input that it must reject
 # The bad RTL for the four-state check drops the clear of the flag that gates out_valid.
-ci-checks: ci-function flow-detail
+ci-checks: ci-function flow-detail flow-cts
 	python3 scripts/check_slvt.py $(FLOW_DIR)/5_detail.def
+	python3 scripts/check_floorplan.py --settings flow/settings.tcl \
+	  --floorplan $(FLOW_DIR)/2_floorplan.def --placed $(FLOW_DIR)/6_cts.def
 	python3 scripts/check_latency.py $(SIGNOFF_OUT)/function/report.json
 	! python3 scripts/check_latency.py $(SIGNOFF_OUT)/function/report.json --word-delay 37 > /dev/null
 	! python3 scripts/check_slvt.py tests/cases/slvt_bad.def > /dev/null
-	$(MAKE) scan-shift NETLIST=$(FLOW_DIR)/5_detail.v
+	$(MAKE) scan-shift NETLIST=$(FLOW_DIR)/6_cts.v
 	$(MAKE) xcheck
 	rm -rf build/xcheck_bad && mkdir -p build/xcheck_bad/rtl && cp rtl/*.sv build/xcheck_bad/rtl/
 	sed -i "/word_valid <= 1'b0;/d" build/xcheck_bad/rtl/cpr_input.sv
 	! $(MAKE) xcheck XCHECK_RTL=build/xcheck_bad/rtl XCHECK_DIR=build/xcheck_bad > /dev/null 2>&1
-	! $(MAKE) scan-shift-bad SCAN_BREAK=enable NETLIST=$(FLOW_DIR)/5_detail.v > /dev/null 2>&1
+	! $(MAKE) scan-shift-bad SCAN_BREAK=enable NETLIST=$(FLOW_DIR)/6_cts.v > /dev/null 2>&1
 	! python3 scripts/check_floorplan.py --settings flow/settings.tcl \
 	  --floorplan tests/cases/floorplan_bad/bad.def --placed tests/cases/floorplan_bad/bad.def > /dev/null
 	rm -rf $(CHAINS_BAD_DIR) && mkdir -p $(CHAINS_BAD_DIR)

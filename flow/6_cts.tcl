@@ -218,3 +218,6 @@ report_clock_latency -digits 1
 report_stage 6_cts
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 > $out_dir/6_cts.electrical.rpt
 save_stage 6_cts
+
+# Write the netlist with the reordered chains for the scan shift simulation
+write_verilog -remove_cells [list $tap_master] $out_dir/6_cts.v

@@ -101,7 +101,7 @@ platform.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off function checks (lock, design, bench, coverage, mutants), the flow through detailed placement with its floorplan check, equivalence of the placed netlist with the RTL, the early sign-off run on the placed design, and the own checks (SLVT share, loop latency, scan shift simulation, four-state control check), each also shown to reject a bad input |
+| `make ci` | the test command: sign-off function checks (lock, design, bench, coverage, mutants), the flow through detailed placement with its floorplan check and on through the clock tree, equivalence of the placed netlist with the RTL, the early sign-off run on the placed design, and the own checks (SLVT share, loop latency, the chain check and scan shift simulation on the reordered chains after the clock tree, four-state control check), each also shown to reject a bad input |
 | `make` | the layout to GDS, its pictures, the kit-update ECO, and the hand-off views of both in `build/handoff` and `build/handoff_eco` (GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC per mode, manifest) |
 | `make signoff` | everything from a clean checkout to GDS and the ECO, then both whole sign-off runs, the own scripts on both final layouts, the hand-off view check, the register file clock window and the abstract comparison, each also shown to reject a bad input; `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make handoff-check` | reads both hand-off sets back as a top level would and compares pins, port timing, insertion delay, GDS and SPEF with the layout and the sign-off |
