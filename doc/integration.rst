@@ -4,8 +4,9 @@ Pincer-CPR integration notes
 Pincer-CPR is delivered as a hard block, ``pincer_cpr``, of 151.85 x
 117.99 um in ASAP7. The chip holds sixteen copies, one per subcarrier and
 polarization. This page tells you what the block needs from the top level
-and what its views contain. Ports and registers are described in the
-Pincer-CPR interface page.
+and what its views contain, as of release 1.1 (commit eabbe37). Ports and
+registers are described in the Pincer-CPR interface page, and the release
+notes say what changed from release 1.0 and what a top level must reload.
 
 Views
 -----

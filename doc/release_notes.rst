@@ -42,10 +42,12 @@ the port budgets take from the layout.
 Sign-off of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``make signoff`` in the project's checkout (runs ``full11`` and ``eco11``)
-gave ``SIGNOFF PASS`` for both configurations, and every own script passed
-on both layouts, the register file clock window and the abstract comparison
-among them. The run record "Release 1.1 sign-off" gives the report lines and
+Release 1.1 is commit eabbe37. ``make signoff SIGNOFF_FLAGS=--release`` on
+a clean clone of it (run ``rel11``) gave ``SIGNOFF PASS`` for both
+configurations under the release bars, and every own script passed on both
+layouts, the register file clock window and the abstract comparison among
+them. Both final layouts equal those of the checkout's runs ``full11`` and
+``eco11``. The run record "Release 1.1 sign-off" gives the report lines and
 the figures by class, and the README the targets. Every target is met in
 both layouts except the ECO layout's SLVT count, 6,091 against release
 1.0's 4,764, which ``signoff/pending`` lists with its cause.

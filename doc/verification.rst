@@ -392,6 +392,9 @@ of a placed or routed netlist and checks that each ``scan_out`` shows it
 again after the chain's length. You run it with ``make scan-shift``, which
 reads ``build/flow/5_detail.v`` unless ``NETLIST`` names another netlist,
 and keeps its files in ``build/scan/run``. It takes about five seconds.
+The chains are ordered again after the clock tree, so CI runs it on the
+clock tree stage's netlist (``build/flow/6_cts.v``), and ``make signoff``
+on both final netlists.
 
 ``scripts/scan_shift.py`` first traces the chains in the netlist. It starts
 at ``scan_in[i]``, follows the net through buffers and inverters to the one
@@ -416,7 +419,7 @@ and SLVT names in the build folder. Each register's wrapper adds 20 ps
 from clock to output, because a zero-delay run can otherwise let a flop on
 a deeper clock branch take its neighbour's new value in the same edge.
 
-.. list-table:: Chains of the placed netlist (flow at d5eba32)
+.. list-table:: Chains of the clock tree stage's netlist (flow at eabbe37)
    :header-rows: 1
 
    * - Chain
@@ -447,4 +450,4 @@ To see the test fail, run ``make scan-shift-bad``. It damages a copy of the
 netlist in the middle of chain 0 and must fail. With ``SCAN_BREAK=si`` (the
 default), one scan input is cut and tied low, which the trace reports. With
 ``SCAN_BREAK=enable``, one scan enable is tied low instead, which only the
-simulation can see. CI runs the second.
+simulation can see. CI runs the second, on the clock tree stage's netlist.

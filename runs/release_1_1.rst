@@ -1,11 +1,14 @@
 Release 1.1 sign-off
 ====================
 
-Release 1.1's layouts come from the flow of run ``flow11c`` (see the run
-record "Register file branch and scan order"). Both were signed off in the
-project's checkout with ``make signoff SIGNOFF_FLAGS=--record``, which
-renewed ``runs/signoff.csv`` because the figures moved. The runs are
-``full11`` (frozen) and ``eco11`` (ECO).
+Release 1.1 is commit eabbe37. Its layouts come from the flow of run
+``flow11c`` (see the run record "Register file branch and scan order").
+Both were first signed off in the project's checkout with ``make signoff
+SIGNOFF_FLAGS=--record``, which renewed ``runs/signoff.csv`` because the
+figures moved (runs ``full11`` and ``eco11``). ``make signoff
+SIGNOFF_FLAGS=--release`` on a clean clone of eabbe37 (run ``rel11``, 66
+minutes) then rebuilt everything from the RTL and gave both verdicts again
+under the release bars.
 
 First attempt
 -------------
@@ -33,12 +36,25 @@ was run again and passed.
 Verdicts
 --------
 
-::
+Runs ``full11`` and ``eco11``, in the project's checkout::
 
     SIGNOFF PASS pincer_cpr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS pincer_cpr_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 The record check had nothing to compare because ``--record`` renews it.
+
+Run ``rel11``, clean clone of eabbe37, ``--release``::
+
+    SIGNOFF PASS pincer_cpr: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS pincer_cpr_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+The clone stood outside the folder of the specification's locked files, so
+the lock check had nothing to compare there. In the project's checkout at
+the same commit ``--only lock`` passes for both configurations. Both final
+DEF files equal those of ``full11`` and ``eco11`` (SHA-256 89ad4bacb052 and
+18375a2ad8dd), and the record check passed on both. In the clone,
+``release-1-0-views`` built release 1.0's views from 17f5027 in a worktree,
+and the window check and the abstract comparison read those.
 The own scripts all passed on both layouts: floorplan with the chain check,
 SLVT share, loop latency, scan shift simulation through all eight reordered
 chains (951 x 6, 950 and 173 flip-flops), the four-state control check, the
@@ -165,8 +181,7 @@ the 28% limit.
 Not covered
 -----------
 
-The runs were made in the project's checkout, not on a clean clone, and
-without ``--release``. The pictures in ``runs/img`` are of the frozen
+The pictures in ``runs/img`` are of the frozen
 layout. The ECO's guard band was judged from the buffers it added, not from
 a separate timing of the frozen layout with the margins as the ECO's
 repair counts them.

@@ -28,3 +28,5 @@ flow11c,macro_branch_scan_order.rst,routing,17.3,0.0,10.1,0,0,,46772,scan target
 full11a,release_1_1.rst,sign-off,,,,,,,,stopped in gate-level simulation: trunk buffer and net of the same name
 full11,release_1_1.rst,sign-off,22.9,0.0,9.8,0,0,8610,46772,make signoff --record; SIGNOFF PASS; 649 hold buffers; view check failed on the old insertion table until it was renewed
 eco11,release_1_1.rst,sign-off,12.5,0.0,14.0,0,0,8813,48905,same run; SIGNOFF PASS; 920 hold buffers; SLVT 6091 over release 1.0's 4764
+rel11 frozen,release_1_1.rst,sign-off,22.9,0.0,9.8,0,0,8610,46772,make signoff SIGNOFF_FLAGS=--release on a clean clone of eabbe37; SIGNOFF PASS; DEF equal to full11
+rel11 ECO,release_1_1.rst,sign-off,12.5,0.0,14.0,0,0,8813,48905,same clean clone; SIGNOFF PASS under the release bars; DEF equal to eco11; window check and abstract comparison pass

@@ -23,10 +23,12 @@ Release 1.1 keeps release 1.0's RTL, outline, pins, macro places and
 abstract, and clocks the 18 register files ahead of the registers that
 write them, on a branch of their own from the datapath's clock gate. Each
 scan chain is ordered again after the clock tree by clock arrival and hold
-margin. Most of release 1.0's hold buffers are gone. The sign-off runs
-`full11` (frozen) and `eco11` (ECO) gave `SIGNOFF PASS` for both
-configurations in the project's checkout, with every own script passing
-(see `runs/release_1_1.rst`). The hold buffer, class and SLVT figures come
+margin. Most of release 1.0's hold buffers are gone. Release 1.1 is commit
+eabbe37. `make signoff SIGNOFF_FLAGS=--release` on a clean clone of it
+(run `rel11`) gave `SIGNOFF PASS` for both configurations under the
+release bars, with every own script passing, and rebuilt the layouts of
+the checkout's runs `full11` (frozen) and `eco11` (ECO) byte for byte (see
+`runs/release_1_1.rst`). The hold buffer, class and SLVT figures come
 from `make timing-classes` on those runs' own parasitics. Figures that rest
 on the register file's typical-only view are estimates.
 
@@ -140,10 +142,9 @@ scan shift simulation), the flow to a routed GDS, the kit-update ECO (see
 [eco/README.rst](eco/README.rst)), and the hand-off views at SS, TT and FF
 with their manifest, which `make handoff-check` reads back.
 
-Release 1.1 (clocking of the register files and the scan order) is
-signed off in the project's checkout (runs `full11` and `eco11`). Not yet
-done for it: `make signoff SIGNOFF_FLAGS=--release` on a clean clone of
-its commit.
+Release 1.1 (commit eabbe37, clocking of the register files and the scan
+order) is signed off under the release bars on a clean clone (run
+`rel11`).
 
 Open, each for the reason given:
 
