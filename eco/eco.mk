@@ -13,6 +13,9 @@ eco-kit: $(ECO_KIT_DIR)/banned_cells.txt
 $(ECO_KIT_DIR)/banned_cells.txt: eco/kit_update.py
 	python3 eco/kit_update.py --out $(ECO_KIT_DIR)
 
+# The other files of the updated kit come with its list of banned cells
+$(addprefix $(ECO_KIT_DIR)/,asap7_tech_1x_201209.lef setRC.tcl rcx_patterns.rules): $(ECO_KIT_DIR)/banned_cells.txt ;
+
 # Apply the ECO to the frozen final database, which the flow rebuilds first when its inputs changed
 eco: $(ECO_FINAL).gds
 $(ECO_FINAL).def: $(FLOW_DIR)/8_finish.sha256 $(ECO_KIT_DIR)/banned_cells.txt flow/9_eco.tcl $(FLOW_COMMON)

@@ -2,9 +2,28 @@
 
 # The top Makefile includes this file and tools/flow.mk, which names the tools and their options.
 TOP ?= pincer_cpr
-FLOW_DIR ?= build/flow
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-FLOW_COMMON := flow/kit.tcl flow/settings.tcl constraints/func.sdc
+
+# Speed grade: empty for the released 1.0625 GHz grade, fast for the 1.125 GHz grade
+# The grade is built from synthesis on the updated kit, with its own constraints, settings and build folder;
+# the released grade's stages keep their inputs.
+GRADE ?=
+ECO_KIT_DIR ?= build/kit_eco
+ifeq ($(GRADE),fast)
+FLOW_DIR := build/flow_fast
+CONSTRAINTS_DIR := constraints/fast
+GRADE_SETTINGS := flow/settings_fast.tcl
+GRADE_KIT_FILES := $(addprefix $(ECO_KIT_DIR)/,banned_cells.txt asap7_tech_1x_201209.lef setRC.tcl rcx_patterns.rules)
+GRADE_SYNTH_ENV := SYNTH_KIT_DIR=$(ECO_KIT_DIR) $(GRADE_SYNTH_OPTIONS)
+GRADE_SYNTH_INPUTS := $(GRADE_KIT_FILES) tools/flow.mk
+GRADE_ENV := FLOW_GRADE_SETTINGS=$(GRADE_SETTINGS) ECO_KIT_DIR=$(ECO_KIT_DIR)
+else ifeq ($(GRADE),)
+FLOW_DIR ?= build/flow
+CONSTRAINTS_DIR := constraints
+else
+$(error GRADE is empty or fast, not $(GRADE))
+endif
+FLOW_COMMON := flow/kit.tcl flow/settings.tcl $(CONSTRAINTS_DIR)/func.sdc $(GRADE_SETTINGS) $(GRADE_KIT_FILES)
 PLACED_PICTURE ?= $(FLOW_DIR)/placed.png
 
 # Run a stage only when the content of its inputs has changed
@@ -32,39 +51,39 @@ endef
 FORCE:
 
 flow-synth: $(FLOW_DIR)/synth.sha256
-$(FLOW_DIR)/synth.sha256: tools/synth.tcl constraints/func.sdc design.json $(RTL_FILES) FORCE
-	$(call by_content,synth,$(filter-out FORCE,$^),$(SYNTH_RUN) $(FLOW_DIR)/synth constraints/func.sdc $(SYNTH_HELPER_DIR) $(RTL_FILES),$(FLOW_DIR)/synth/$(TOP).v)
+$(FLOW_DIR)/synth.sha256: tools/synth.tcl $(CONSTRAINTS_DIR)/func.sdc design.json $(RTL_FILES) $(GRADE_SYNTH_INPUTS) FORCE
+	$(call by_content,synth,$(filter-out FORCE,$^),$(GRADE_SYNTH_ENV) $(SYNTH_RUN) $(FLOW_DIR)/synth $(CONSTRAINTS_DIR)/func.sdc $(SYNTH_HELPER_DIR) $(RTL_FILES),$(FLOW_DIR)/synth/$(TOP).v)
 
 $(FLOW_DIR)/1_synth.sha256: $(FLOW_DIR)/synth.sha256 flow/1_handoff.tcl $(FLOW_COMMON) FORCE
-	$(call by_content,1_synth,$(filter-out FORCE,$^),FLOW_DIR=$(FLOW_DIR) $(PNR_RUN) flow/1_handoff.tcl,$(FLOW_DIR)/1_synth.def)
+	$(call by_content,1_synth,$(filter-out FORCE,$^),FLOW_DIR=$(FLOW_DIR) $(GRADE_ENV) $(PNR_RUN) flow/1_handoff.tcl,$(FLOW_DIR)/1_synth.def)
 
 flow-floorplan: $(FLOW_DIR)/2_floorplan.sha256
 $(FLOW_DIR)/2_floorplan.sha256: $(FLOW_DIR)/1_synth.sha256 flow/2_floorplan.tcl $(FLOW_COMMON) FORCE
-	$(call by_content,2_floorplan,$(filter-out FORCE,$^),FLOW_DIR=$(FLOW_DIR) $(PNR_RUN) flow/2_floorplan.tcl,$(FLOW_DIR)/2_floorplan.def)
+	$(call by_content,2_floorplan,$(filter-out FORCE,$^),FLOW_DIR=$(FLOW_DIR) $(GRADE_ENV) $(PNR_RUN) flow/2_floorplan.tcl,$(FLOW_DIR)/2_floorplan.def)
 
 flow-place: $(FLOW_DIR)/3_place.sha256
 $(FLOW_DIR)/3_place.sha256: $(FLOW_DIR)/2_floorplan.sha256 flow/3_place.tcl $(FLOW_COMMON) FORCE
-	$(call by_content,3_place,$(filter-out FORCE,$^),FLOW_DIR=$(FLOW_DIR) $(PNR_RUN) flow/3_place.tcl,$(FLOW_DIR)/3_place.def)
+	$(call by_content,3_place,$(filter-out FORCE,$^),FLOW_DIR=$(FLOW_DIR) $(GRADE_ENV) $(PNR_RUN) flow/3_place.tcl,$(FLOW_DIR)/3_place.def)
 
 flow-repair: $(FLOW_DIR)/4_repair.sha256
 $(FLOW_DIR)/4_repair.sha256: $(FLOW_DIR)/3_place.sha256 flow/4_repair.tcl $(FLOW_COMMON) FORCE
-	$(call by_content,4_repair,$(filter-out FORCE,$^),FLOW_DIR=$(FLOW_DIR) $(PNR_RUN) flow/4_repair.tcl,$(FLOW_DIR)/4_repair.def)
+	$(call by_content,4_repair,$(filter-out FORCE,$^),FLOW_DIR=$(FLOW_DIR) $(GRADE_ENV) $(PNR_RUN) flow/4_repair.tcl,$(FLOW_DIR)/4_repair.def)
 
 flow-detail: $(FLOW_DIR)/5_detail.sha256
 $(FLOW_DIR)/5_detail.sha256: $(FLOW_DIR)/4_repair.sha256 flow/5_detail.tcl $(FLOW_COMMON) FORCE
-	$(call by_content,5_detail,$(filter-out FORCE,$^),FLOW_DIR=$(FLOW_DIR) $(PNR_RUN) flow/5_detail.tcl,$(FLOW_DIR)/5_detail.def)
+	$(call by_content,5_detail,$(filter-out FORCE,$^),FLOW_DIR=$(FLOW_DIR) $(GRADE_ENV) $(PNR_RUN) flow/5_detail.tcl,$(FLOW_DIR)/5_detail.def)
 
 flow-cts: $(FLOW_DIR)/6_cts.sha256
 $(FLOW_DIR)/6_cts.sha256: $(FLOW_DIR)/5_detail.sha256 flow/6_cts.tcl $(FLOW_COMMON) FORCE
-	$(call by_content,6_cts,$(filter-out FORCE,$^),FLOW_DIR=$(FLOW_DIR) $(PNR_RUN) flow/6_cts.tcl,$(FLOW_DIR)/6_cts.def)
+	$(call by_content,6_cts,$(filter-out FORCE,$^),FLOW_DIR=$(FLOW_DIR) $(GRADE_ENV) $(PNR_RUN) flow/6_cts.tcl,$(FLOW_DIR)/6_cts.def)
 
 flow-route: $(FLOW_DIR)/7_route.sha256
 $(FLOW_DIR)/7_route.sha256: $(FLOW_DIR)/6_cts.sha256 flow/7_route.tcl $(FLOW_COMMON) FORCE
-	$(call by_content,7_route,$(filter-out FORCE,$^),FLOW_DIR=$(FLOW_DIR) $(PNR_RUN) flow/7_route.tcl,$(FLOW_DIR)/7_route.def)
+	$(call by_content,7_route,$(filter-out FORCE,$^),FLOW_DIR=$(FLOW_DIR) $(GRADE_ENV) $(PNR_RUN) flow/7_route.tcl,$(FLOW_DIR)/7_route.def)
 
 flow-finish: $(FLOW_DIR)/8_finish.sha256
 $(FLOW_DIR)/8_finish.sha256: $(FLOW_DIR)/7_route.sha256 flow/8_finish.tcl $(FLOW_COMMON) FORCE
-	$(call by_content,8_finish,$(filter-out FORCE,$^),FLOW_DIR=$(FLOW_DIR) $(PNR_RUN) flow/8_finish.tcl,$(FLOW_DIR)/final/$(TOP).def)
+	$(call by_content,8_finish,$(filter-out FORCE,$^),FLOW_DIR=$(FLOW_DIR) $(GRADE_ENV) $(PNR_RUN) flow/8_finish.tcl,$(FLOW_DIR)/final/$(TOP).def)
 
 # Merge the cell layouts into the final DEF; the register file has no layout and stays empty
 flow-gds: $(FLOW_DIR)/gds.sha256

@@ -46,7 +46,7 @@ if {$view eq "abstract"} {
   puts "flow: wrote the $code parasitics and timing model"
 } else {
   # Write the mode's constraints as read on the built tree
-  read_constraints constraints/$view.sdc
+  read_constraints [file dirname $main_sdc]/$view.sdc
   set_propagated_clock [all_clocks]
   write_sdc $handoff_dir/$view.sdc
   puts "flow: wrote the $view constraints"

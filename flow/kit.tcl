@@ -2,6 +2,11 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
+# A speed grade's settings follow the released grade's and change some of them
+if {[info exists ::env(FLOW_GRADE_SETTINGS)] && $::env(FLOW_GRADE_SETTINGS) ne ""} {
+  source $::env(FLOW_GRADE_SETTINGS)
+}
+
 proc read_kit {} {
   global tech_lef cell_lefs macro_lef macro_lib lib_dir corner_codes vt_names dont_use_cells
 

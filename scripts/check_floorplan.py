@@ -387,6 +387,8 @@ def main():
     parser.add_argument("--floorplan", required=True, help="DEF written at the end of the floorplan")
     parser.add_argument("--placed", required=True, help="DEF written after detailed placement")
     parser.add_argument("--tolerance", type=float, help="points of utilization (default: the settings' band)")
+    parser.add_argument("--max-cell-area", type=float,
+                        help="ceiling in um2 on the standard cells at the floorplan, scan flops counted, taps and macros not")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -427,6 +429,7 @@ def main():
     # Utilization at the floorplan, taps left out
     print("check_floorplan: utilization over the core less the keep-out")
     area = 0.0
+    cell_area = 0.0
     for name, master, *_ in floorplan["components"]:
         if master not in sizes:
             fail(f"{name}: master {master} is in no LEF")
@@ -434,10 +437,17 @@ def main():
         width, height, kind = sizes[master]
         if "WELLTAP" not in kind:
             area += width * height
+            if kind.startswith("CORE"):
+                cell_area += width * height
     utilization = 100 * area / (core_area - keepout_in_core)
     print(f"  {utilization:.2f} % of {core_area - keepout_in_core:.1f} um2, band {target:.0f} +/- {tolerance:.0f} points")
     if abs(utilization - target) > tolerance:
         fail(f"utilization {utilization:.2f} % is not within {tolerance} points of {target:.0f} %")
+    print(f"  standard cells {cell_area:.1f} um2, macros {area - cell_area:.1f} um2")
+    if args.max_cell_area is not None:
+        print(f"  ceiling on the standard cells {args.max_cell_area:.1f} um2")
+        if cell_area > args.max_cell_area:
+            fail(f"the standard cells take {cell_area:.1f} um2, over the ceiling of {args.max_cell_area:.1f} um2")
 
     print(f"check_floorplan: reading {args.placed}")
     placed = read_def(args.placed)

@@ -1,7 +1,7 @@
 # Sign-off timing session
 
-# The sourcing script sets script_tag, netlist, mode and corner, and either signoff_dir with figures_file or
-# handoff_dir. With a sign-off run the session leaves its report text in figures and times the layout as the
+# The sourcing script sets script_tag, netlist, mode and corner, optionally constraints_dir, and either
+# signoff_dir with figures_file or handoff_dir. With a sign-off run the session leaves its report text in figures and times the layout as the
 # sign-off did. With a hand-off set it takes the set's parasitics and the kit's own Liberty.
 source [file join [file dirname [info script]] .. flow kit.tcl]
 
@@ -80,7 +80,11 @@ if {![file exists $spef]} {
 }
 read_spef $spef
 set ::clock_tree_built 1
-read_constraints constraints/$mode.sdc
+# A speed grade names its own constraints folder; the released grade's is constraints/.
+if {![info exists constraints_dir]} {
+  set constraints_dir constraints
+}
+read_constraints $constraints_dir/$mode.sdc
 set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
 set sta_recovery_removal_checks_enabled 1
