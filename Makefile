@@ -12,6 +12,7 @@ include scripts/handoff_check.mk
 include scripts/timing_classes.mk
 include scripts/abstract_check.mk
 include scripts/macro_window.mk
+include scripts/grade_study.mk
 
 SIGNOFF_CONFIG := signoff/pincer_cpr.toml
 SIGNOFF_OUT := build/signoff_runs
