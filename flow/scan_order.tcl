@@ -28,12 +28,16 @@ proc scan_loads {net} {
   return [list $found $passed]
 }
 
-# Find the net and the pin that carry a chain's last output to its scan_out port
-# The pin is the port itself or the input of the first buffer on the way there.
+# Find the net and the pins that carry a chain's last output to its scan_out port
+# The first pin is the port itself or the input of the first buffer on the way there. A buffer or inverter
+# whose output also feeds other pins serves the function as well, so the second pin stays on the port's side
+# of it: a new last flop may not take over that buffer's input, or the function would read the new flop.
 proc chain_tail {bterm} {
   set sink $bterm
+  set own_sink $bterm
   set net [$bterm getNet]
   set passed {}
+  set shared 0
   while {1} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
@@ -41,10 +45,18 @@ proc chain_tail {bterm} {
     }
     set cell [$driver getInst]
     if {![regexp {^(BUF|INV)} [[$cell getMaster] getName]]} {
-      return [list $net $sink $passed]
+      return [list $net $sink $own_sink $passed]
+    }
+    set loads [expr {[llength [lsearch -all [lmap iterm [$net getITerms] {$iterm isInputSignal}] 1]] +
+                     [llength [$net getBTerms]]}]
+    if {$loads > 1} {
+      set shared 1
     }
     lappend passed $cell
     set sink [$cell findITerm A]
+    if {!$shared} {
+      set own_sink $sink
+    }
     set net [$sink getNet]
   }
 }
@@ -62,9 +74,9 @@ proc write_scan_table {table_file ports_file} {
       puts $ports [format "%s %.3f %.3f" $port [expr {([$box xMin] + [$box xMax]) / 2000.0}] \
         [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
     }
-    lassign [chain_tail [$block findBTerm "scan_out\[$index\]"]] tail_net tail_sink passed
+    lassign [chain_tail [$block findBTerm "scan_out\[$index\]"]] tail_net tail_sink own_sink passed
     lappend chain_buffers {*}$passed
-    dict set chain_tails $index $tail_sink
+    dict set chain_tails $index [list $tail_net $tail_sink $own_sink]
     set net [[$block findBTerm "scan_in\[$index\]"] getNet]
     set previous "-"
     set position 0
@@ -144,7 +156,11 @@ proc restitch_chains {order_file} {
       [$flop findITerm SI] connect $net
       set net [[$flop findITerm QN] getNet]
     }
-    set tail [dict get $chain_tails $index]
+    # A chain that ends on a new flop leaves any buffer that the function shares
+    lassign [dict get $chain_tails $index] tail_net tail own_tail
+    if {$net ne $tail_net} {
+      set tail $own_tail
+    }
     $tail disconnect
     $tail connect $net
   }
