@@ -17,6 +17,11 @@ GRADE_KIT_FILES := $(addprefix $(ECO_KIT_DIR)/,banned_cells.txt asap7_tech_1x_20
 GRADE_SYNTH_ENV := SYNTH_KIT_DIR=$(ECO_KIT_DIR) $(GRADE_SYNTH_OPTIONS)
 GRADE_SYNTH_INPUTS := $(GRADE_KIT_FILES) tools/flow.mk
 GRADE_ENV := FLOW_GRADE_SETTINGS=$(GRADE_SETTINGS) ECO_KIT_DIR=$(ECO_KIT_DIR)
+GRADE_KIT_DIR := $(ECO_KIT_DIR)
+HANDOFF_DIR := build/handoff_fast
+# The grade places its pins as the released grade's floorplan does, which a make of that grade brings up to date
+RELEASED_FLOORPLAN := build/flow/2_floorplan.def
+GRADE_KIT_FILES += $(RELEASED_FLOORPLAN)
 else ifeq ($(GRADE),)
 FLOW_DIR ?= build/flow
 CONSTRAINTS_DIR := constraints
@@ -24,6 +29,11 @@ else
 $(error GRADE is empty or fast, not $(GRADE))
 endif
 FLOW_COMMON := flow/kit.tcl flow/settings.tcl $(CONSTRAINTS_DIR)/func.sdc $(GRADE_SETTINGS) $(GRADE_KIT_FILES)
+
+ifeq ($(GRADE),fast)
+$(RELEASED_FLOORPLAN): FORCE
+	@$(MAKE) --no-print-directory GRADE= flow-floorplan
+endif
 PLACED_PICTURE ?= $(FLOW_DIR)/placed.png
 
 # Run a stage only when the content of its inputs has changed
@@ -74,7 +84,7 @@ $(FLOW_DIR)/5_detail.sha256: $(FLOW_DIR)/4_repair.sha256 flow/5_detail.tcl $(FLO
 	$(call by_content,5_detail,$(filter-out FORCE,$^),FLOW_DIR=$(FLOW_DIR) $(GRADE_ENV) $(PNR_RUN) flow/5_detail.tcl,$(FLOW_DIR)/5_detail.def)
 
 flow-cts: $(FLOW_DIR)/6_cts.sha256
-$(FLOW_DIR)/6_cts.sha256: $(FLOW_DIR)/5_detail.sha256 flow/6_cts.tcl $(FLOW_COMMON) FORCE
+$(FLOW_DIR)/6_cts.sha256: $(FLOW_DIR)/5_detail.sha256 flow/6_cts.tcl flow/scan_order.tcl flow/scan_order.py $(FLOW_COMMON) FORCE
 	$(call by_content,6_cts,$(filter-out FORCE,$^),FLOW_DIR=$(FLOW_DIR) $(GRADE_ENV) $(PNR_RUN) flow/6_cts.tcl,$(FLOW_DIR)/6_cts.def)
 
 flow-route: $(FLOW_DIR)/7_route.sha256
@@ -136,7 +146,7 @@ define write_handoff
 	@for session in $(HANDOFF_SESSIONS); do \
 	  view=$${session%%:*}; corner=$${session##*:}; \
 	  echo "handoff: $$view at the $$corner corner"; \
-	  if ! HANDOFF_DB=$(1) HANDOFF_DIR=$(4) HANDOFF_VIEW=$$view HANDOFF_CORNER=$$corner $(if $(6),ECO_KIT_DIR=$(6)) \
+	  if ! HANDOFF_DB=$(1) HANDOFF_DIR=$(4) HANDOFF_VIEW=$$view HANDOFF_CORNER=$$corner $(if $(6),ECO_KIT_DIR=$(6)) $(GRADE_ENV) \
 	    $(PNR_RUN) flow/handoff.tcl > $(5)/handoff_$${view}_$$corner.log 2>&1; then \
 	    tail -n 20 $(5)/handoff_$${view}_$$corner.log; exit 1; \
 	  fi; \
@@ -148,4 +158,4 @@ endef
 
 .PHONY: handoff
 handoff: $(FLOW_DIR)/gds.sha256
-	$(call write_handoff,$(FLOW_DIR)/final/$(TOP).odb,$(FLOW_DIR)/final/$(TOP).gds,$(FLOW_DIR)/final/$(TOP).v,$(HANDOFF_DIR),$(FLOW_DIR)/logs,)
+	$(call write_handoff,$(FLOW_DIR)/final/$(TOP).odb,$(FLOW_DIR)/final/$(TOP).gds,$(FLOW_DIR)/final/$(TOP).v,$(HANDOFF_DIR),$(FLOW_DIR)/logs,$(GRADE_KIT_DIR))
