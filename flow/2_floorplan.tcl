@@ -238,7 +238,40 @@ dict for {side patterns} $pin_sides {
   puts "flow: [llength $names] pins on the $side edge"
   set_io_pin_constraint -pin_names $names -region [dict get $side_regions $side]
 }
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 2
+
+# A grade that keeps the released grade's pins (pins_from_def) takes each signal pin's layer, place and shape
+# from that grade's floorplan, since the placer of pins follows the netlist.
+if {[info exists pins_from_def]} {
+  set text [read [open $pins_from_def]]
+  if {![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> section]} {
+    error "flow: $pins_from_def has no PINS section"
+  }
+  set taken 0
+  foreach entry [regexp -all -inline {\n\s*- [^;]*;} $section] {
+    if {![regexp {^\s*- (\S+) .*\+ USE SIGNAL} $entry -> name]} {
+      continue
+    }
+    if {![regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s*\+ PLACED \( (-?\d+) (-?\d+) \) N ;} \
+          $entry -> layer x1 y1 x2 y2 x y]} {
+      error "flow: cannot read the pin $name of $pins_from_def"
+    }
+    set name [string map {\\ {}} $name]
+    if {[$block findBTerm $name] eq "NULL"} {
+      error "flow: $pins_from_def has a pin $name that the netlist lacks"
+    }
+    place_pin -pin_name $name -layer $layer -placed_status \
+      -location [list [expr {($x + ($x1 + $x2) / 2.0) / $dbu}] [expr {($y + ($y1 + $y2) / 2.0) / $dbu}]] \
+      -pin_size [list [expr {($x2 - $x1) / double($dbu)}] [expr {($y2 - $y1) / double($dbu)}]]
+    incr taken
+  }
+  set signal_ports [llength [lsearch -all -not -regexp [lmap port [$block getBTerms] {$port getSigType}] {POWER|GROUND}]]
+  if {$taken != $signal_ports} {
+    error "flow: $pins_from_def places $taken pins, the netlist has $signal_ports signal ports"
+  }
+  puts "flow: $taken pins placed as in $pins_from_def"
+} else {
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 2
+}
 
 # Connect the supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -266,7 +299,24 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 # Macro grid
 # Each register file gets its own M5 straps over its M4 supply stripes, joined to the core's M6 and M8.
 # Its halo is narrower than the rows' so that the core straps still reach the rails next to the macro.
-define_pdn_grid -name macros -macro -cells $macro_master -voltage_domains CORE \
+# A grade whose register files draw more may give the south row of window banks, where the drop is worst,
+# denser M5 straps of their own (macro_south_m5_strap). That row alone is mirrored, so the grids part by
+# orientation.
+set other_orients {}
+if {[info exists macro_south_m5_strap]} {
+  set south_orient [dict get $macro_orientation south]
+  set other_orients [list -orient [lsort -unique [lsearch -all -inline -not [dict values $macro_orientation] $south_orient]]]
+  define_pdn_grid -name macros_south -macro -cells $macro_master -orient $south_orient -voltage_domains CORE \
+    -halo [list $macro_grid_halo $macro_grid_halo $macro_grid_halo $macro_grid_halo]
+  add_pdn_stripe -grid macros_south -layer M5 -width [dict get $macro_south_m5_strap width] \
+    -spacing [dict get $macro_south_m5_strap spacing] -pitch [dict get $macro_south_m5_strap pitch] \
+    -offset [dict get $macro_south_m5_strap offset]
+  add_pdn_connect -grid macros_south -layers {M4 M5}
+  add_pdn_connect -grid macros_south -layers {M5 M6}
+  add_pdn_connect -grid macros_south -layers {M5 M8} -cut_pitch $cut_pitch_m5_m8 -max_rows $stack_max_rows
+  puts "flow: the south banks ($south_orient) get M5 straps of $macro_south_m5_strap"
+}
+define_pdn_grid -name macros -macro -cells $macro_master {*}$other_orients -voltage_domains CORE \
   -halo [list $macro_grid_halo $macro_grid_halo $macro_grid_halo $macro_grid_halo]
 add_pdn_stripe -grid macros -layer M5 -width [dict get $macro_m5_strap width] \
   -spacing [dict get $macro_m5_strap spacing] -pitch [dict get $macro_m5_strap pitch] \

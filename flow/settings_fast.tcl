@@ -17,3 +17,13 @@ puts "flow: speed grade on the updated kit in $grade_kit_dir, [llength $grade_ba
 
 # Constraints at 0.888 ns
 set main_sdc constraints/fast/func.sdc
+
+# Power grid
+# The south row of window banks drops most, and every current rises with the clock, so those banks get M5
+# straps at 0.864 um instead of 1.08 um, with more V4 cuts into their M4 stripes and more stacks to M8. The
+# straps lie over the banks, under the abstract's obstruction, so supply pins and abstract stay.
+set macro_south_m5_strap {width 0.216 spacing 0.216 pitch 0.864 offset 0.3}
+
+# Pins
+# The grade keeps the released grade's pins, so each is placed as in that grade's floorplan.
+set pins_from_def build/flow/2_floorplan.def
