@@ -13,6 +13,7 @@ include scripts/timing_classes.mk
 include scripts/abstract_check.mk
 include scripts/macro_window.mk
 include scripts/grade_study.mk
+include scripts/grade.mk
 
 SIGNOFF_CONFIG := signoff/pincer_cpr.toml
 SIGNOFF_OUT := build/signoff_runs
@@ -22,8 +23,8 @@ SIGNOFF_FLAGS ?=
 
 .PHONY: all bench ci ci-function ci-flow ci-equiv ci-early ci-checks signoff
 
-# Build the frozen layout and the kit-update ECO, with their pictures and hand-off views
-all: flow-gds flow-picture flow-routed-picture flow-readme-picture handoff eco eco-handoff
+# Build the frozen layout, the kit-update ECO and the 1.125 GHz grade, with their pictures and hand-off views
+all: flow-gds flow-picture flow-routed-picture flow-readme-picture handoff eco eco-handoff fast
 
 # Run the testbench in both simulators
 bench: bench-verilator bench-sim
@@ -83,15 +84,18 @@ ci-checks: ci-function flow-detail flow-cts
 	rm -f $(CHAINS_BAD_DIR)/*.def
 	@echo "checks: own checks passed and rejected their bad inputs"
 
-# Rebuild to GDS, the ECO and the hand-off views, then run both whole sign-offs, the own scripts, the
-# hand-off check, the register files' clock window and the abstract against release 1.0
+# Rebuild to GDS, the ECO, the 1.125 GHz grade and the hand-off views, then run the three whole sign-offs,
+# the own scripts, the hand-off check, the register files' clock window and the abstract against release 1.0
 # The own scripts run even when a sign-off fails, and the target fails if any did.
-signoff: flow-gds handoff eco eco-handoff
+signoff: flow-gds handoff eco eco-handoff fast
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full || status=1; \
 	$(MAKE) signoff-scripts || status=1; \
 	signoff run signoff/pincer_cpr_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/eco || status=1; \
 	$(MAKE) signoff-eco-scripts || status=1; \
+	signoff run $(FAST_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(FAST_SIGNOFF) || status=1; \
+	$(MAKE) fast-scripts || status=1; \
+	$(MAKE) fast-scripts-bad || status=1; \
 	$(MAKE) handoff-check || status=1; \
 	$(MAKE) handoff-check-bad || status=1; \
 	$(MAKE) macro-window || status=1; \

@@ -80,9 +80,13 @@ if {![file exists $spef]} {
 }
 read_spef $spef
 set ::clock_tree_built 1
-# A speed grade names its own constraints folder; the released grade's is constraints/.
+# A speed grade names its own constraints folder, in the script or in SESSION_CONSTRAINTS; the released
+# grade's is constraints/.
 if {![info exists constraints_dir]} {
   set constraints_dir constraints
+  if {[info exists ::env(SESSION_CONSTRAINTS)]} {
+    set constraints_dir $::env(SESSION_CONSTRAINTS)
+  }
 }
 read_constraints $constraints_dir/$mode.sdc
 set_propagated_clock [all_clocks]

@@ -1,0 +1,67 @@
+# 1.125 GHz speed grade
+
+# The top Makefile includes this file last. The grade's own flow runs in a make of its own with GRADE=fast;
+# these targets build it, write its views and run the own scripts on its final layout.
+FAST_CONFIG := signoff/pincer_cpr_fast.toml
+FAST_FLOW_DIR := build/flow_fast
+FAST_FINAL := $(FAST_FLOW_DIR)/final/$(TOP)
+FAST_HANDOFF_DIR := build/handoff_fast
+FAST_SIGNOFF := $(SIGNOFF_OUT)/fast
+FAST_SESSION_ENV := ECO_KIT_DIR=$(ECO_KIT_DIR) SESSION_CONSTRAINTS=constraints/fast FLOW_GRADE_SETTINGS=flow/settings_fast.tcl
+# The specification's ceiling on the standard cells at the floorplan, 54% of the core less the keep-out
+# less the register files
+FAST_MAX_CELL_AREA := 6798
+FAST_BAD_DIR := build/fast_bad
+# Layout whose macro places the grade keeps; CI, which routes nothing, gives the released floorplan
+FAST_MACRO_REFERENCE ?= $(FLOW_DIR)/final/$(TOP).def
+grade_make := $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory GRADE=fast
+
+.PHONY: fast fast-handoff fast-scripts fast-scripts-bad fast-checks
+
+# Build the grade to GDS with its pictures and views
+fast: eco-kit
+	$(grade_make) flow-gds flow-routed-picture flow-readme-picture handoff
+
+fast-handoff: fast
+
+# Own scripts on the grade's final layout, after its sign-off run in $(FAST_SIGNOFF)
+# Each runs before the target fails, so that one report shows every fault.
+fast-scripts:
+	status=0; \
+	python3 scripts/check_floorplan.py --settings flow/settings.tcl --max-cell-area $(FAST_MAX_CELL_AREA) \
+	  --floorplan $(FAST_FLOW_DIR)/2_floorplan.def --placed $(FAST_FINAL).def || status=1; \
+	for stage in 2_floorplan 3_place 4_repair 5_detail 6_cts 7_route final/$(TOP); do \
+	  python3 eco/check_eco.py --banned $(ECO_KIT_DIR)/banned_cells.txt --frozen $(FAST_MACRO_REFERENCE) \
+	    $(FAST_FLOW_DIR)/$$stage.def | grep -E 'banned instances|macros where|PASS|FAIL' || status=1; \
+	done; \
+	python3 scripts/check_slvt.py $(FAST_FINAL).def || status=1; \
+	python3 scripts/check_latency.py $(FAST_SIGNOFF)/report.json || status=1; \
+	$(MAKE) --no-print-directory scan-shift NETLIST=$(FAST_FINAL).v SCAN_DIR=build/scan_fast || status=1; \
+	$(MAKE) --no-print-directory fast-checks || status=1; \
+	exit $$status
+
+# Views, register file window and abstract of the grade
+fast-checks: release-1-0-views
+	status=0; \
+	$(FAST_SESSION_ENV) $(HANDOFF_CHECK) $(FAST_HANDOFF_DIR) --name "1.125 GHz" --signoff $(FAST_SIGNOFF) \
+	  --kit $(ECO_KIT_DIR) --work $(HANDOFF_CHECK_DIR)/fast || status=1; \
+	$(FAST_SESSION_ENV) $(MACRO_WINDOW_CHECK) --netlist $(FAST_FINAL).v --signoff-dir $(FAST_SIGNOFF) \
+	  --eco-kit $(ECO_KIT_DIR) --out $(MACRO_WINDOW_DIR)/fast || status=1; \
+	$(COMPARE_ABSTRACT) --reference-commit $(RELEASE_1_0_COMMIT) $(RELEASE_1_0_DIR)/build/handoff/$(TOP).lef \
+	  $(FAST_HANDOFF_DIR)/$(TOP).lef || status=1; \
+	exit $$status
+
+# The area ceiling must refuse a floorplan whose buffers are all at the largest drive, and the banned-cell
+# check a placement that holds the SLVT full adder
+fast-scripts-bad:
+	@rm -rf $(FAST_BAD_DIR) && mkdir -p $(FAST_BAD_DIR)
+	sed -E 's/ BUFx[0-9]+f?_ASAP7_75t_(L|R|SL) / BUFx16f_ASAP7_75t_\1 /' $(FAST_FLOW_DIR)/2_floorplan.def \
+	  > $(FAST_BAD_DIR)/2_floorplan.def
+	! python3 scripts/check_floorplan.py --settings flow/settings.tcl --max-cell-area $(FAST_MAX_CELL_AREA) \
+	  --floorplan $(FAST_BAD_DIR)/2_floorplan.def --placed $(FAST_FLOW_DIR)/5_detail.def > $(FAST_BAD_DIR)/area.log
+	grep 'FAIL the standard cells take .* over the ceiling of $(FAST_MAX_CELL_AREA)' $(FAST_BAD_DIR)/area.log
+	sed -E '0,/ FAx1_ASAP7_75t_(L|R) /s// FAx1_ASAP7_75t_SL /' $(FAST_FLOW_DIR)/5_detail.def > $(FAST_BAD_DIR)/5_detail.def
+	! python3 eco/check_eco.py --banned $(ECO_KIT_DIR)/banned_cells.txt --frozen $(FAST_MACRO_REFERENCE) \
+	  $(FAST_BAD_DIR)/5_detail.def > $(FAST_BAD_DIR)/banned.log
+	grep 'check_eco: 1 banned instances' $(FAST_BAD_DIR)/banned.log
+	@echo "fast-scripts-bad: the area ceiling and the banned-cell check refused their bad inputs"
