@@ -381,6 +381,9 @@ Clocks
      - 10 ns
      - AHB-Lite registers
 
+The table gives the 1.0625 GHz grade. The 1.125 GHz grade runs ``clk`` at
+888 ps in ``func`` and keeps the rest (see Speed grades).
+
 ``clk`` and ``hclk`` are asynchronous. Clock gates (the kit's ICG cell
 behind ``cpr_clock_gate``) gate the datapath groups on the registered accept
 and register groups on their write enables. Every gate in front of a
@@ -605,7 +608,8 @@ Minimum lengths, derived from the synchronizer depths and the handshake:
      - 4 ``hclk`` cycles
      - the request drops at the first reset edge and the shadow cannot
        reload for 10 ns, while the core needs at most three ``clk`` cycles
-       (2.8 ns) to see the request low and stop capturing
+       (2.8 ns at 0.941 ns, 2.7 ns at 0.888 ns) to see the request low and
+       stop capturing
 
 From ``rst_n`` rising to the first accepted block takes at most 3 ``clk``
 cycles through the synchronizer, 3 ``hclk`` cycles for the hclk side to see
@@ -710,7 +714,7 @@ macros 1,838.6 um2. With a core margin of 2.16 um and the keep-out's
 The floorplan stage takes these boxes from the flow settings and reports
 the utilization that the netlist gives in them. It stops when that leaves
 52 +/- 2 points, and the floorplan check rejects such a floorplan too. Two
-points are about 4% of the standard-cell area (330 um2). Repair, the clock
+points are 320 um2, 4.9% of the standard-cell area at the freeze. Repair, the clock
 tree and hold buffers take the frozen design from 52.0% to 54.8% once
 routed, and the kit-update ECO to 56.1%, which routed clean, so a start at
 54% ends near the highest utilization that this block has been seen to
@@ -756,11 +760,139 @@ drop is at most 2% per rail within the block. Flip-flops and the clock tree
 use LVT; SLVT is for combinational cells on critical paths, at most 28% of
 all cells.
 
+Speed grades
+------------
+
+The block is built in two grades of the same RTL. Both hold the function
+cycle for cycle at every module's outputs, the throughput of four symbols
+per cycle and the loop latency of 34 ``clk`` cycles, and both fit the
+outline, pins, macro places and abstract of release 1.0, so that a top level
+swaps timing views, parasitics and supply figures, not the slot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0625 GHz grade
+     - 1.125 GHz grade
+   * - Sign-off configurations
+     - ``pincer_cpr`` (installed kit), ``pincer_cpr_eco`` (updated kit, by
+       the kit-update ECO)
+     - ``pincer_cpr_fast``, built from synthesis on the updated kit; no
+       banned cell is ever placed
+   * - ``clk`` period in ``func``
+     - 941 ps (1/1.0625 GHz = 941.18 ps, rounded down)
+     - 888 ps (1/1.125 GHz = 888.89 ps, rounded down; 889 ps would run at
+       1.12486 GHz, below the rate)
+   * - ``clk`` uncertainty, setup and hold
+     - 28 ps, 8 ps
+     - 28 ps, 8 ps
+   * - ``hclk``, scan clocks, AHB-Lite budgets
+     - 2.5 ns, 10 ns, 1.25 ns
+     - the same
+   * - Crossing and ``rst_n`` bound (one core period)
+     - 941 ps
+     - 888 ps
+   * - IF sample input delay; the block's share
+     - 376 ps; 565 ps
+     - 376 ps; 512 ps
+   * - Symbol output delay; the block's share
+     - 424 ps; 517 ps
+     - 424 ps; 464 ps
+   * - Core scan ports in ``func`` (a quarter period)
+     - 235 ps
+     - 222 ps
+   * - Reset release to the first accepted block (7 ``clk`` and 4 ``hclk``
+       cycles)
+     - 16.6 ns, 18 ``clk`` cycles
+     - 16.2 ns, 19 ``clk`` cycles
+   * - Bound on that latency
+     - 24 ``clk`` cycles
+     - 24 ``clk`` cycles
+   * - Status read of ``FREQ_WORD`` or ``SLIP_COUNT``
+     - 4 to 24 wait states
+     - 4 to 24 wait states
+   * - Time the core needs to see a dropped request (``hresetn``
+       minimum, see Resets)
+     - 3 ``clk`` cycles, 2.8 ns
+     - 3 ``clk`` cycles, 2.7 ns
+   * - Register file power for the IR analysis, per macro at full rate
+     - 1.5 mW
+     - 1.6 mW (1.5 mW scaled with the clock)
+   * - Static IR drop per rail within the block
+     - 2%
+     - 1%, the block's half of the 2% from the bumps; the top level keeps
+       the other half
+   * - SLVT share of all cells
+     - at most 28%
+     - at most 28%
+   * - Die area
+     - at most 17,920 um2 (151.85 x 117.99 um)
+     - the same outline
+   * - Standard-cell area at the floorplan, scan flops counted
+     - 6,479.7 um2 at the freeze (52.0%)
+     - at most 6,798 um2 (54%)
+
+The neighbours' paths to the IF sample and symbol ports do not shrink with
+this block's clock, so their budgets stay in picoseconds and the block's
+own share falls by 53 ps; the ports are registered and meet it with room.
+
+Latencies inside ``clk`` stay in cycles in both grades. A latency that
+crosses from ``hclk`` does not: reset release to the first accepted block
+takes 7 ``clk`` and 4 ``hclk`` cycles (see Resets), 7 x 0.941 + 10 = 16.6 ns
+or 18 ``clk`` cycles in the 1.0625 GHz grade, and 7 x 0.888 + 10 = 16.2 ns
+or 19 ``clk`` cycles in the 1.125 GHz grade, both within the bound of 24.
+The testbench's reset runs measure it at each grade's period, since each
+grade's design description passes its own period to every run.
+
+Area ceiling. The outline is fixed and the floorplan stage holds the
+utilization of the core less the keep-out (15,994.4 um2) within 52 +/- 2
+points. At 54% that leaves 8,636.9 um2, of which the 18 register files take
+1,838.6 um2, so a grade's standard cells may take at most 6,798 um2 with
+scan flops counted: 4.9% over the 6,479.7 um2 at the freeze. The floorplan
+check on the grade's floorplan holds its netlist to that ceiling
+(``--max-cell-area``), before any other gain is judged.
+
+The status handshake waits three ``clk`` cycles in the request
+synchronizer and one to capture, then three ``hclk`` cycles for the
+acknowledge, so the wait states count in ``hclk`` cycles and the core's part
+only shortens at 0.888 ns. The bounds of 4 and 24 wait states therefore hold
+for both grades, and the testbench checks them at each grade's period.
+
+Same function. The 1.125 GHz grade runs the frozen RTL. A change of RTL for
+a grade would be a patch that make applies to a copy, as the kit-update
+ECO's changes are. It may move logic across an existing register inside a
+module but adds or removes no stage, because a stage in the loop changes the
+loop's output, and every output of a patched module stays equal to the
+frozen module's in every cycle. A sequential equivalence proof of each
+patched module against the frozen one (a miter with shared inputs, enables
+and reset, outputs compared every cycle, k-induction deeper than the moved
+logic) links the copy to the frozen RTL, and an undecided proof fails. The
+NCO accumulator closes its loop in one cycle and may not be split. The
+grade closed without a patch.
+
+Clock tree, hold and scan. The register-file branch and the scan order are
+built as in release 1.1, on the grade's own arrivals, and the register file
+window check and the chain check run on the grade's layout. The branch keeps
+its 20 ps hold target, a guard band of 10 ps over the repair's margin,
+although the grade has no ECO: a later kit change of the grade would again
+leave hold buffers as its only repair, and the write inputs keep setup at
+SS to spare at 0.888 ns (Register file clocks). The hold buffers in all
+should come no higher than release 1.1's ECO layout (920).
+
+IR drop. The released layout drops 0.99% on VDD at the south row of window
+banks with the sign-off's macro load (each register file's own Liberty
+power plus the specification's 1.5 mW). At 1.125 GHz every current rises
+about 6% and each macro carries about 5.6 x 1.059 + 1.6 = 7.5 mW, so the
+1.125 GHz grade strengthens the grid at the south banks under the abstract's
+obstruction, leaving the supply pins and the abstract as they are.
+
 RTL freeze
 ----------
 
 The RTL is frozen at commit 0060539 (``PHASES = 16``): 43,097 cells and
-7,465 um2 after synthesis, 48,751 cells after routing, and a die of
+7,465 um2 after synthesis (the Liberty area of every cell, register files
+included, before the scan flops), 48,751 cells after routing, and a die of
 151.85 x 117.99 um at 52% utilization of the core less the keep-out. From
 then on an RTL change needs a reason from a report, a review or a failing
 test, written in its commit.

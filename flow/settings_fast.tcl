@@ -19,9 +19,13 @@ puts "flow: speed grade on the updated kit in $grade_kit_dir, [llength $grade_ba
 set main_sdc constraints/fast/func.sdc
 
 # Power grid
-# The south row of window banks drops most, and every current rises with the clock, so those banks get M5
-# straps at 0.864 um instead of 1.08 um, with more V4 cuts into their M4 stripes and more stacks to M8. The
-# straps lie over the banks, under the abstract's obstruction, so supply pins and abstract stay.
+# The south row of window banks drops most, and every current rises with the clock. The released grid's M8
+# starts 4.9 um above the core, so those banks reach VDD through two rows of stacks where the north banks
+# have three. Starting M8 half a pitch lower adds a VSS strap at the bottom and swaps the rails of the rest,
+# which gives the south banks three rows of stacks on each rail; the M8 lines keep their places between
+# the M6 pairs. The south banks also get M5 straps at 0.864 um instead of 1.08 um. Both lie under the
+# abstract's obstruction, so supply pins and abstract stay.
+set m8_strap {width 1.4 spacing 1.3 pitch 5.4 offset 2.24}
 set macro_south_m5_strap {width 0.216 spacing 0.216 pitch 0.864 offset 0.3}
 
 # Pins

@@ -51,11 +51,11 @@ fast-checks: release-1-0-views
 	  $(FAST_HANDOFF_DIR)/$(TOP).lef || status=1; \
 	exit $$status
 
-# The area ceiling must refuse a floorplan whose buffers are all at the largest drive, and the banned-cell
+# The area ceiling must refuse a floorplan whose buffers and inverters are all the largest buffer, and the banned-cell
 # check a placement that holds the SLVT full adder
 fast-scripts-bad:
 	@rm -rf $(FAST_BAD_DIR) && mkdir -p $(FAST_BAD_DIR)
-	sed -E 's/ BUFx[0-9]+f?_ASAP7_75t_(L|R|SL) / BUFx16f_ASAP7_75t_\1 /' $(FAST_FLOW_DIR)/2_floorplan.def \
+	sed -E 's/ (BUFx[0-9]+f?|INVx[0-9]+)_ASAP7_75t_(L|R|SL) / BUFx16f_ASAP7_75t_\2 /' $(FAST_FLOW_DIR)/2_floorplan.def \
 	  > $(FAST_BAD_DIR)/2_floorplan.def
 	! python3 scripts/check_floorplan.py --settings flow/settings.tcl --max-cell-area $(FAST_MAX_CELL_AREA) \
 	  --floorplan $(FAST_BAD_DIR)/2_floorplan.def --placed $(FAST_FLOW_DIR)/5_detail.def > $(FAST_BAD_DIR)/area.log
@@ -65,3 +65,35 @@ fast-scripts-bad:
 	  $(FAST_BAD_DIR)/5_detail.def > $(FAST_BAD_DIR)/banned.log
 	grep 'check_eco: 1 banned instances' $(FAST_BAD_DIR)/banned.log
 	@echo "fast-scripts-bad: the area ceiling and the banned-cell check refused their bad inputs"
+
+# The grade's checks for every landing: synthesis and placement on the updated kit, the area ceiling, no
+# banned cell, equivalence of the placed netlist with the RTL and the early sign-off run
+.PHONY: ci-fast
+ci-fast: eco-kit flow-floorplan
+	$(grade_make) flow-detail flow-equiv
+	python3 scripts/check_floorplan.py --settings flow/settings.tcl --max-cell-area $(FAST_MAX_CELL_AREA) \
+	  --floorplan $(FAST_FLOW_DIR)/2_floorplan.def --placed $(FAST_FLOW_DIR)/5_detail.def
+	for stage in 2_floorplan 3_place 4_repair 5_detail; do \
+	  python3 eco/check_eco.py --banned $(ECO_KIT_DIR)/banned_cells.txt --frozen $(FLOW_DIR)/2_floorplan.def \
+	    $(FAST_FLOW_DIR)/$$stage.def | grep -E 'banned instances|macros where|PASS|FAIL' || exit 1; \
+	done
+	$(MAKE) --no-print-directory fast-scripts-bad FAST_MACRO_REFERENCE=$(FLOW_DIR)/2_floorplan.def
+	signoff run $(FAST_CONFIG) -j $(SIGNOFF_CORES) --early $(FAST_FLOW_DIR)/5_detail.def --out $(SIGNOFF_OUT)/fast_early
+
+# Time the grade by path class on its sign-off run's parasitics, beside release 1.1's ECO layout from the
+# folder of an earlier make timing-classes
+FAST_CLASSES_DIR ?= build/timing_classes_fast
+FAST_CLASSES_BASELINE ?= $(TIMING_CLASSES_DIR)/eco
+timing_netlist_fast = $(FAST_FINAL).v
+timing_signoff_fast = $(FAST_SIGNOFF)
+timing_kit_fast = $(FAST_SESSION_ENV)
+
+.PHONY: fast-timing-classes
+fast-timing-classes:
+	@rm -rf $(FAST_CLASSES_DIR) && mkdir -p $(FAST_CLASSES_DIR)/fast
+	printf '%s\n' $(foreach session,$(TIMING_SESSIONS),fast:$(session)) | \
+	  xargs -P 2 -I {} $(timing_make) timing-session TIMING_JOB={} TIMING_CLASSES_DIR=$(FAST_CLASSES_DIR)
+	python3 scripts/timing_table.py --cells $(FAST_FINAL).v -o $(FAST_CLASSES_DIR)/fast/cells.tsv
+	python3 scripts/timing_table.py --frozen $(FAST_CLASSES_BASELINE) --eco $(FAST_CLASSES_DIR)/fast \
+	  --names "Release 1.1, ECO" "1.125 GHz grade" -o $(FAST_CLASSES_DIR)/table.rst
+	@cat $(FAST_CLASSES_DIR)/table.rst

@@ -144,7 +144,7 @@ def record_cells(netlist, output):
     print(f"timing_table: wrote {output}", file=sys.stderr)
 
 
-def slack_tables(frozen, eco):
+def slack_tables(frozen, eco, names=("Frozen", "ECO")):
     labels = {row["class"]: row["label"] for row in frozen.values()}
     rows = []
     for check, mode, corner in BY_CLASS:
@@ -157,10 +157,10 @@ def slack_tables(frozen, eco):
         before, after = slack(frozen[key]), slack(eco[key])
         worst_before, worst_after = worst_class(frozen, key), worst_class(eco, key)
         label = f"worst of the classes ({labels[worst_before]}"
-        label += ")" if worst_before == worst_after else f", ECO: {labels[worst_after]})"
+        label += ")" if worst_before == worst_after else f", {names[1]}: {labels[worst_after]})"
         rows.append([check, mode, corner, label, cell(before), cell(after), difference(before, after)])
     return list_table("Worst slack by path class (ps)",
-                      ["Check", "Mode", "Corner", "Class", "Frozen", "ECO", "ECO - frozen"], rows)
+                      ["Check", "Mode", "Corner", "Class", names[0], names[1], f"{names[1]} - {names[0]}"], rows)
 
 
 def release_figures(folder):
@@ -210,6 +210,8 @@ def main():
                         help="an earlier run's results folder, with full/ and eco/, shown beside this run")
     parser.add_argument("--baseline-name", default="baseline")
     parser.add_argument("--name", default="this run")
+    parser.add_argument("--names", nargs=2, default=["Frozen", "ECO"], metavar=("FIRST", "SECOND"),
+                        help="headings of the --frozen and --eco columns")
     parser.add_argument("--cells", type=pathlib.Path, metavar="NETLIST",
                         help="only count the cells of the DEF beside NETLIST into the file given by -o")
     parser.add_argument("-o", "--output", type=pathlib.Path)
@@ -224,14 +226,14 @@ def main():
         parser.error("--frozen and --eco are required")
 
     # Slack by class
-    text = slack_tables(read_rows(args.frozen), read_rows(args.eco))
+    text = slack_tables(read_rows(args.frozen), read_rows(args.eco), args.names)
 
     # Release figures, beside the baseline's where one is given
     if args.baseline:
         columns = [(f"Frozen, {args.baseline_name}", args.baseline / "full"), (f"Frozen, {args.name}", args.frozen),
                    (f"ECO, {args.baseline_name}", args.baseline / "eco"), (f"ECO, {args.name}", args.eco)]
     else:
-        columns = [("Frozen", args.frozen), ("ECO", args.eco)]
+        columns = [(args.names[0], args.frozen), (args.names[1], args.eco)]
     text += "\n" + release_table(columns)
 
     if args.output:

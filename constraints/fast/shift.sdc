@@ -1,6 +1,6 @@
 # Pincer-CPR scan shift mode for the 1.125 GHz speed grade
-# The same constraints as the released grade's, with the core period and the crossing and rst_n bounds taken
-# from 0.888 ns.
+# The same constraints as the released grade's, with the crossing and rst_n bounds of one core period,
+# 0.888 ns; the scan clocks stay at 10 ns.
 
 # Scan clock on the core port
 create_clock -name clk -period 10000 [get_ports clk]
