@@ -141,6 +141,53 @@ foreach y [lsort -integer [dict keys $rows]] {
 estimate_parasitics -placement
 puts "flow: $leaves register files hung on $gate_name through $trunks trunk buffers"
 
+# Balance the other branches of clk against the registers behind the gate
+# The gate drives the trunk buffers besides its register tree, so those registers come later than the rest
+# of clk. A grade that asks for it puts one buffer in front of the rest of the tree, of the size that brings
+# the two means at FF closest.
+if {[info exists balance_gated_branch] && $balance_gated_branch} {
+  set port_net [[$block findBTerm clk] getNet]
+  set others [lsearch -all -inline -not -exact [lmap iterm [$port_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set iterm
+  }] [$gate findITerm CLK]]
+  if {[llength $others] != 1} {
+    error "flow: clk feeds [llength $others] pins besides $gate_name, where one tree root is expected"
+  }
+  set root_pin [lindex $others 0]
+  set balance [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $clock_buffers 0]] clk_balance_buffer]
+  set balance_net [odb::dbNet_create $block clk_balance]
+  $balance_net setSigType CLOCK
+  [$balance findITerm A] connect $port_net
+  [$balance findITerm Y] connect $balance_net
+  $root_pin disconnect
+  $root_pin connect $balance_net
+  lassign [[$root_pin getInst] getLocation] root_x root_y
+  $balance setLocation [expr {$root_x - [[$balance getMaster] getWidth]}] $root_y
+  $balance setPlacementStatus PLACED
+  set best ""
+  foreach master $clock_buffers {
+    $balance swapMaster [[ord::get_db] findMaster $master]
+    estimate_parasitics -placement
+    set arrivals [branch_arrivals clk]
+    set gated [mean [dict get $arrivals $gate_name]]
+    set rest {}
+    dict for {branch values} $arrivals {
+      if {$branch ne $gate_name} {
+        lappend rest {*}$values
+      }
+    }
+    set gap [expr {$gated - [mean $rest]}]
+    puts [format "flow: with %s in front of the rest of clk, the gated registers come %.1f ps after it" $master $gap]
+    if {$best eq "" || abs($gap) < abs([lindex $best 1])} {
+      set best [list $master $gap]
+    }
+  }
+  $balance swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+  estimate_parasitics -placement
+  puts "flow: [lindex $best 0] balances the rest of clk against $gate_name"
+}
+
 # Report each register file's clock against its writers
 # The window's latest arrival is the present one plus the least hold slack of the inputs, and its earliest
 # the present one less the least setup slack of the inputs.
@@ -215,6 +262,7 @@ foreach cell $scan_tree {
 
 estimate_parasitics -placement
 report_clock_latency -digits 1
+report_branch_arrivals clk
 report_stage 6_cts
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 > $out_dir/6_cts.electrical.rpt
 save_stage 6_cts

@@ -210,3 +210,43 @@ proc synchronizer_first_stages {domain_of} {
   }
   return $first_stages
 }
+
+# Find the earliest clock arrival of each register behind each clock gate of a clock, by gate
+proc branch_arrivals {clock} {
+  set arrivals {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [[$inst getMaster] isBlock] || [$inst findITerm GCLK] ne "NULL" ||
+        [clock_source $inst] ne $clock} {
+      continue
+    }
+    set branch $clock
+    set net [$clock_pin getNet]
+    while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
+      set cell [$driver getInst]
+      if {[$cell findITerm GCLK] ne "NULL"} {
+        set branch [$cell getName]
+        break
+      }
+      set net [[$cell findITerm A] getNet]
+    }
+    dict lappend arrivals $branch [get_property [get_pins [$inst getName]/CLK] arrival_min_rise]
+  }
+  return $arrivals
+}
+
+proc mean {values} {
+  set total 0.0
+  foreach value $values {
+    set total [expr {$total + $value}]
+  }
+  return [expr {$total / [llength $values]}]
+}
+
+# Report the mean earliest clock arrival of the registers behind each clock gate of a clock
+proc report_branch_arrivals {clock} {
+  dict for {branch arrivals} [branch_arrivals $clock] {
+    puts [format "flow: %s branch %s, %d registers, mean earliest arrival %.1f ps" $clock $branch \
+      [llength $arrivals] [mean $arrivals]]
+  }
+}

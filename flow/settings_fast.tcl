@@ -31,3 +31,8 @@ set macro_south_m5_strap {width 0.216 spacing 0.216 pitch 0.864 offset 0.3}
 # Pins
 # The grade keeps the released grade's pins, so each is placed as in that grade's floorplan.
 set pins_from_def build/flow/2_floorplan.def
+
+# Clock tree
+# The registers behind the datapath's gate came 6 to 9 ps after the rest of clk at FF, since the gate also
+# drives the register files' trunk buffers; the grade puts a buffer in front of the rest of the tree.
+set balance_gated_branch 1

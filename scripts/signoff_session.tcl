@@ -9,8 +9,15 @@ source [file join [file dirname [info script]] .. flow kit.tcl]
 if {$signoff_dir ne ""} {
   set figures [read [open $figures_file]]
   set def [file rootname $netlist].def
-  if {![regexp "\"\[^\"\]*/[file tail $def]\":\\s*\"(\[0-9a-f\]{64})\"" $figures -> judged]} {
-    error "$script_tag: $figures_file names no [file tail $def]"
+  # The run may name other DEFs of the same file name, such as a frozen start, so the whole path decides.
+  set judged ""
+  foreach {-> path sum} [regexp -all -inline {"([^"]+\.def)":\s*"([0-9a-f]{64})"} $figures] {
+    if {[file normalize $path] eq [file normalize $def]} {
+      set judged $sum
+    }
+  }
+  if {$judged eq ""} {
+    error "$script_tag: $figures_file names no $def"
   }
   if {[lindex [exec sha256sum $def] 0] ne $judged} {
     error "$script_tag: the sign-off run in $signoff_dir judged another $def"
