@@ -30,7 +30,7 @@ all: flow-gds flow-picture flow-routed-picture flow-readme-picture handoff eco e
 bench: bench-verilator bench-sim
 
 # Checks for every landing
-ci: ci-function ci-flow ci-equiv ci-early ci-checks
+ci: ci-function ci-flow ci-equiv ci-early ci-checks ci-fast
 	@echo "ci: every check passed"
 
 # Run the function checks of the sign-off command

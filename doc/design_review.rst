@@ -207,3 +207,124 @@ reading.
      - minor
      - the specification states it as a cost that rises steeply past 40 um
      - floorplan check of the chains; routing DRC in the sign-off
+
+Release 1.2
+-----------
+
+The 1.125 GHz speed grade was reviewed twice by reading. Rows R22 to R28
+come from the plan's review of the grade, against the requirements, the
+plan, the locked limits and the release 1.1 records. Rows G1 to G13 come
+from a reading of the specification's speed grade section, the grade's
+constraints, design description, sign-off configuration and flow settings
+by a reviewer who had no part in them, made before the grade's first
+sign-off run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R22
+     - the grade's IR drop would break the 1%/1% split with the top level: release 1.1 drops 0.99% on VDD at the south banks, and every current rises about 6% with the clock
+     - serious
+     - the grade's lock holds 1% per rail; the south banks get denser M5 straps under the abstract's obstruction; supply power and the IR split are among what a top level reloads
+     - sign-off ``ir`` on the grade's layout against 1%
+   * - R23
+     - a patched module would be proven only against its own copy, and nothing would link the copy to the frozen RTL but the vectors
+     - serious
+     - a patch keeps every output of its module equal to the frozen module's in every cycle, proven by a sequential equivalence run; an undecided proof fails
+     - no patch was needed: the grade closed on the frozen RTL, which the sign-off's ``equiv`` check compares with the netlist
+   * - R24
+     - a period of 0.889 ns signs off 1.12486 GHz, below the rate
+     - minor
+     - 0.888 ns for the period and the crossing bound, rounded down as the released grade's 0.941 ns
+     - the locked limits and the sign-off's ``slack`` and ``sdc`` checks
+   * - R25
+     - shared constraint files and design description would move release 1.1, or run the workload at the wrong period
+     - minor
+     - the grade has its own constraint pair (``constraints/fast``) and design description (``design_fast.json``); release 1.1's DEFs are checked byte for byte
+     - SHA-256 of both release 1.1 DEFs in the release run; sign-off ``power`` on the grade at 0.888 ns
+   * - R26
+     - latencies that cross from ``hclk`` change in ``clk`` cycles, so "every latency in cycles stays" is false
+     - minor
+     - the claim covers latencies inside ``clk``; the specification gives the crossing figures per grade
+     - the testbench's ``resets`` and ``reset_sweep`` runs at 0.888 ns in the grade's sign-off
+   * - R27
+     - the fixed outline leaves about 5% of cell area, and the first gain spends area
+     - minor
+     - a ceiling of 6,798 um2 of standard cells at the floorplan, checked at the first synthesis
+     - ``check_floorplan.py --max-cell-area`` in ``make ci`` and ``make signoff``, with its bad input
+   * - R28
+     - SLVT cannot reach the banned FAx1 adders, and the paths within 53 ps of failing are many
+     - minor
+     - release 1.1's ECO layout is timed at 0.888 ns by unit before any flow run
+     - ``make grade-study`` (Where the 1.125 GHz grade is short)
+   * - G1
+     - nothing signs off or checks the grade: ``make signoff`` and CI cover only release 1.1
+     - serious
+     - ``make signoff`` runs the grade's sign-off and its own scripts; CI builds it through placement with its checks and the early run
+     - ``make signoff``, ``make ci`` (``ci-fast``)
+   * - G2
+     - nothing checks that release 1.1 still rebuilds unchanged, though shared scripts were edited
+     - serious
+     - every shared script keeps release 1.1's behaviour without the grade's settings; both final DEFs are compared by hash after each change
+     - release run record (both DEF hashes)
+   * - G3
+     - "same RTL" has no rule or proof for an RTL change
+     - serious
+     - the specification states the rule for a patch and its proof; the NCO accumulator loop may not be split
+     - no patch was applied (R23)
+   * - G4
+     - the IR split differs between the grades
+     - minor
+     - the specification states that the released grade's limit is 2% and its measured 0.99% keeps within the split
+     - sign-off ``ir`` on all three layouts
+   * - G5
+     - banned cells and macro places are not checked on the grade
+     - minor
+     - every stage's DEF of the grade is checked for banned cells and macro places
+     - ``eco/check_eco.py`` in ``ci-fast`` and ``fast-scripts``, with a planted SLVT full adder as bad input
+   * - G6
+     - the south-only grid change is not shown to be enough
+     - minor
+     - the specification gives the measured drop of the grade
+     - sign-off ``ir`` on the grade
+   * - G7
+     - the specification lacks the grade's supply figure, hold-buffer target, window and chain checks, and what a top level reloads
+     - minor
+     - added to the speed grade section
+     - ``make fast-scripts``, ``make timing-classes`` on the grade
+   * - G8
+     - the status-read wait range, the configuration transfer and the ``hresetn`` minimum are given at 0.941 ns only
+     - minor
+     - the specification gives them for both grades
+     - the ``ahb``, ``config`` and ``slips`` runs at 0.888 ns in the grade's sign-off
+   * - G9
+     - only the sign-off runs the testbench at 0.888 ns, and the testbench checks the 24-cycle bound, not the derived 19
+     - minor
+     - the grade's sign-off runs all eleven runs at 0.888 ns; the measured figure is recorded from its ``resets`` run
+     - grade sign-off ``bench``
+   * - G10
+     - area figures conflict: two points are 4.9% (320 um2), not 4% (330 um2); the freeze figure's measure is unnamed
+     - minor
+     - text corrected
+     - the document itself
+   * - G11
+     - the grade's shift constraints said the core period came from 0.888 ns; it stays 10 ns in shift
+     - minor
+     - comment corrected
+     - the document itself
+   * - G12
+     - the grade keeps the ECO's 10 ps hold guard band though it has no ECO
+     - minor
+     - the specification states why the guard band stays
+     - ``make fast-scripts`` (register file window on the grade)
+   * - G13
+     - the review table has no release 1.2 rows
+     - minor
+     - this part
+     - the document itself
