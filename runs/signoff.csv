@@ -29,3 +29,18 @@ pincer_cpr_eco,setup_slack_ns,0.012504
 pincer_cpr_eco,synth_cells,43079
 pincer_cpr_eco,timed_endpoints,29099
 pincer_cpr_eco,wire_length_um,231565
+pincer_cpr_fast,bench_cycles,2167
+pincer_cpr_fast,bench_symbols_per_cycle,4
+pincer_cpr_fast,cell_area_um2,7001.72
+pincer_cpr_fast,core_area_um2,16769.5
+pincer_cpr_fast,die_area_um2,17916.5
+pincer_cpr_fast,excepted_endpoints,422
+pincer_cpr_fast,exceptions,16
+pincer_cpr_fast,hold_slack_ns,0.009578
+pincer_cpr_fast,max_delays_ns,0.888
+pincer_cpr_fast,period_ns,0.888
+pincer_cpr_fast,power_mw,169.863
+pincer_cpr_fast,setup_slack_ns,0.033488
+pincer_cpr_fast,synth_cells,45065
+pincer_cpr_fast,timed_endpoints,29099
+pincer_cpr_fast,wire_length_um,239199
