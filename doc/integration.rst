@@ -4,9 +4,10 @@ Pincer-CPR integration notes
 Pincer-CPR is delivered as a hard block, ``pincer_cpr``, of 151.85 x
 117.99 um in ASAP7. The chip holds sixteen copies, one per subcarrier and
 polarization. This page tells you what the block needs from the top level
-and what its views contain, as of release 1.1 (commit eabbe37). Ports and
+and what its views contain, as of release 1.1 (commit eabbe37) for the
+1.0625 GHz grade and release 1.2 for the 1.125 GHz grade. Ports and
 registers are described in the Pincer-CPR interface page, and the release
-notes say what changed from release 1.0 and what a top level must reload.
+notes say what changed in each release and what a top level must reload.
 
 Views
 -----
@@ -58,6 +59,23 @@ Note the following when you time the block from its models:
   count from the earliest or latest register instead of the mean.
 * The register files have only a typical timing view, so every path
   through them carries the sign-off's 10% derate and is an estimate.
+
+The 1.125 GHz grade
+~~~~~~~~~~~~~~~~~~~
+
+For subcarriers at 4.5 GBd, hand off the 1.125 GHz grade's views, which
+``make fast`` writes into ``build/handoff_fast``. The set holds the same
+files, built on the updated kit from synthesis on, and its manifest names
+that kit. Its abstract equals release 1.0's (outline, pins with their
+shapes, obstructions and supply pins), so the grade goes into the same slot
+as the 1.0625 GHz grade. Its ``func.sdc`` gives ``clk`` at 888 ps and the
+crossing and ``rst_n`` bounds at 888 ps, and every other budget as the
+1.0625 GHz grade. The IF sample and symbol port budgets stay 376 ps and
+424 ps, so the block's own share of those paths falls to 512 ps and
+464 ps. The view check reads this set back against the grade's own
+sign-off run (``fast``) with the same tolerances, which rest on the same
+sources: its largest differences were 10.8 ps in setup at SS
+(``out_valid``) and 6.4 ps in hold at FF (``in_sample[36]``).
 
 View check
 ----------
@@ -261,6 +279,18 @@ gives 1.5 mW per register file at full rate, so plan the chip's supply on
 about 31.6 + 27 = 59 mW per block, and use the sign-off's 160 mW only as an
 upper bound.
 
+At 1.125 GHz every current rises with the clock. The grade's standard cells
+draw 34.2 mW at TT on the workload (sign-off run ``fast``: clock tree
+4.3 mW, registers 14.4 mW, logic 15.5 mW), so plan about 34.2 + 18 x 1.6
+= 63 mW per block for the grade. Its sign-off loads each register file with
+its typical view's power scaled to the clock plus the specification's
+1.6 mW and gives 169.9 mW, again an upper bound. With that load the grade
+drops 0.75% on VDD (at lane[9]'s bank) and 0.83% on VSS (at symbol delay
+memory 0) within the block, under its 1% share, so the top level keeps
+1% for its own grid in both grades. The grade's grid differs from the
+1.0625 GHz grade's only under the abstract's obstruction (specification,
+Speed grades).
+
 With that conservative load and ideal supplies at the M9 pins, the static
 drop in the ECO database is 0.99% on VDD and 0.89% on VSS, at the pins of
 the south row of window banks. The standard cells see at most 0.67%. The
@@ -272,12 +302,12 @@ signed off" gives the worst points of each rail.
 Clocks and resets
 -----------------
 
-``clk`` (941 ps) and ``hclk`` (2.5 ns) are asynchronous, and the block
-contains every crossing between them. The timing models carry the block's
-clock tree as the following insertion delays, the midpoint of the
-earliest and latest register for a rising edge with a sharp input
-transition at the clock port. The view check compares every model with
-this table.
+``clk`` (941 ps, 888 ps in the 1.125 GHz grade) and ``hclk`` (2.5 ns) are
+asynchronous, and the block contains every crossing between them. The
+timing models carry the block's clock tree as the following insertion
+delays, the midpoint of the earliest and latest register for a rising edge
+with a sharp input transition at the clock port. The view check compares
+every model with this table.
 
 .. list-table:: Clock insertion delay
    :header-rows: 1
@@ -307,6 +337,16 @@ this table.
      - 69
      - 51
      - 41
+   * - 1.125 GHz
+     - ``clk``
+     - 169
+     - 128
+     - 105
+   * - 1.125 GHz
+     - ``hclk``
+     - 90
+     - 67
+     - 54
 
 The earliest ``clk`` pin in the models is a register file's clock pin
 (111 ps at SS in the frozen set), because the register files are clocked
@@ -325,7 +365,9 @@ latencies.
 ``rst_n`` is asynchronous and must stay low for at least 16 ``clk`` and 4
 ``hclk`` cycles. ``hresetn`` must be deasserted in step with ``hclk`` and
 stay low for at least 4 ``hclk`` cycles. The block accepts samples again
-at most 24 ``clk`` cycles after ``rst_n`` rises.
+at most 24 ``clk`` cycles after ``rst_n`` rises, at most 18 cycles by the
+specification's count in the 1.0625 GHz grade and 19 in the 1.125 GHz
+grade.
 
 Scan
 ----

@@ -1,6 +1,68 @@
 Pincer-CPR release notes
 ========================
 
+Release 1.2
+-----------
+
+Release 1.2 adds the 1.125 GHz grade of the block, for subcarriers at
+4.5 GBd, as a second configuration of the same level, ``pincer_cpr_fast``.
+The 1.0625 GHz grade stays as released in 1.1: its RTL, constraints,
+design description and flow settings are unchanged, and both of its final
+layouts rebuild byte for byte.
+
+* ``clk`` runs at 888 ps, with the crossing and ``rst_n`` bounds at one
+  core period (specification, Speed grades). The grade has its own
+  constraint pair (``constraints/fast``), design description
+  (``design_fast.json``) and flow settings (``flow/settings_fast.tcl``).
+* The grade runs the frozen RTL. No RTL patch was needed.
+* It is built from synthesis on the updated kit, with LVT logic beside RVT
+  and SLVT, so no banned cell is placed at any stage.
+* Its pins are placed as in the 1.0625 GHz grade's floorplan, and its
+  macros by the same script, so its abstract equals release 1.0's.
+* Its grid starts M8 half a pitch lower and gives the south window banks
+  denser M5 straps, both under the abstract's obstruction.
+* Its clock tree puts one buffer in front of the rest of ``clk``, so that
+  the registers behind the datapath's clock gate no longer come later.
+* The scan reorder no longer moves the input of a buffer that the function
+  shares with a chain's ``scan_out``, which broke the grade's first
+  layout; release 1.1's layouts never met that case and are unchanged.
+
+Which grade to instantiate
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both grades are the cell ``pincer_cpr`` with the same abstract, so a top
+level places either in the same slot. Instantiate the 1.125 GHz grade where
+the subcarrier runs at 4.5 GBd and the 1.0625 GHz grade elsewhere. Moving
+a slot to the 1.125 GHz grade keeps placement, pin access and the supply
+grid, and reloads from ``build/handoff_fast``:
+
+* the timing models at SS, TT and FF and the constraints by mode, at
+  888 ps;
+* the parasitics, the netlist (with its own scan order) and the GDS;
+* the clock insertion delays of the grade in the integration notes;
+* the supply figure, about 63 mW per block against 59 mW, and the IR
+  split, 0.75% and 0.83% of the 1% that the block keeps.
+
+Sign-off of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``pincer_cpr_fast`` gave ``SIGNOFF PASS`` in the project's checkout (run
+``fast``), with every own script passing on its final layout: floorplan
+with the area ceiling and the chain check, no banned cell at any stage,
+SLVT share, loop latency, scan shift simulation, the view check, the
+register file window and the abstract comparison. The release run and its
+commit are in the run record "Release 1.2 sign-off". ``make signoff``
+builds and signs off all three configurations.
+
+Building earlier releases
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 is commit eabbe37 and release 1.0 commit 17f5027. Check out
+the commit into a worktree of its own and run ``make`` (views) or ``make
+signoff`` there. The current commit also rebuilds release 1.1's layouts
+byte for byte with ``make``, and ``make release-1-0-views`` builds release
+1.0's views in a worktree.
+
 Release 1.1
 -----------
 

@@ -885,7 +885,17 @@ banks with the sign-off's macro load (each register file's own Liberty
 power plus the specification's 1.5 mW). At 1.125 GHz every current rises
 about 6% and each macro carries about 5.6 x 1.059 + 1.6 = 7.5 mW, so the
 1.125 GHz grade strengthens the grid at the south banks under the abstract's
-obstruction, leaving the supply pins and the abstract as they are.
+obstruction, leaving the supply pins and the abstract as they are. The
+released grid's M8 starts 4.9 um above the core, so the south banks reach
+it through two rows of via stacks where the north banks have three. The
+grade starts M8 half a pitch lower, which adds a VSS strap at the bottom
+and swaps the rails of the rest on the same lines, so the south banks get
+three rows on each rail, and gives those banks M5 straps at 0.864 um
+instead of 1.08 um. With 1.6 mW per macro the grade drops 0.75% on VDD and
+0.83% on VSS (sign-off run ``fast``), against 1.023% on VDD before the M8
+change. The supply to plan per block is about 34.2 + 18 x 1.6 = 63 mW, the
+grade's standard cells at TT on the workload and the register files at the
+specification's figure.
 
 RTL freeze
 ----------

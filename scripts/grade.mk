@@ -6,7 +6,7 @@ FAST_CONFIG := signoff/pincer_cpr_fast.toml
 FAST_FLOW_DIR := build/flow_fast
 FAST_FINAL := $(FAST_FLOW_DIR)/final/$(TOP)
 FAST_HANDOFF_DIR := build/handoff_fast
-FAST_SIGNOFF := $(SIGNOFF_OUT)/fast
+FAST_SIGNOFF = $(SIGNOFF_OUT)/fast
 FAST_SESSION_ENV := ECO_KIT_DIR=$(ECO_KIT_DIR) SESSION_CONSTRAINTS=constraints/fast FLOW_GRADE_SETTINGS=flow/settings_fast.tcl
 # The specification's ceiling on the standard cells at the floorplan, 54% of the core less the keep-out
 # less the register files
