@@ -150,3 +150,72 @@ grade instead puts one clock buffer in front of the rest of the tree,
 chosen by size to bring the two means closest; in the flow's estimate
 BUFx12f left the gated registers 1.3 ps after the rest, against 8.5 ps
 before, with the register files' least hold margin at 29.2 ps as before.
+
+Final layout: run fast
+----------------------
+
+The flow with the balanced branch (``make fast``) gave the layout that run
+``fast`` signed off with ``--record``, which wrote the grade's rows into
+``runs/signoff.csv``::
+
+    SIGNOFF PASS pincer_cpr_fast: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+In the sign-off's own timing the mean earliest ``clk`` arrival at FF now
+differs by about 2 ps between the gated registers and the rest, against
+about 8 ps in ``fast3``, and the clock skew fell from 28.9 to 19.2 ps. The
+own scripts passed on it (``make fast-scripts``): the area ceiling
+(6,694.9 um2 at the floorplan), no banned cell in any of the seven stage
+DEFs, 18 macros where release 1.1 has them, SLVT 3,821 of 48,917 cells
+(7.8%), loop latency 34 cycles, the scan shift simulation through all eight
+chains, the view check (largest differences 10.8 ps setup, 6.4 ps hold),
+every register file inside its window at SS and FF (read setup at least
+107.2 ps, write setup at least 265.0 ps at SS) and the abstract equal to
+release 1.0's. Each script's bad input was refused (``make
+fast-scripts-bad``, and the earlier checks' own bad inputs).
+
+``make fast-timing-classes``, beside release 1.1's ECO layout (run
+``eco11``)::
+
+    hold buffers, register-file inputs      26  ->  14
+    hold buffers, scan inputs only         210  ->  96
+    hold buffers, port registers and ports 375  -> 332
+    hold buffers, other registers          309  -> 241
+    hold buffers, all                      920  -> 683
+    setup WNS at SS (ps)                  12.5  -> 33.5
+
+The unbalanced ``fast3`` had 14, 100, 285 and 308 (707 in all): the
+balance took 67 buffers off the other registers and added 47 at the port
+registers, whose branch now comes later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``fast2``
+     - ``fast3``
+     - ``fast``
+   * - setup at SS, ``func``
+     - passed
+     - +28.9 ps
+     - +33.5 ps
+   * - hold at FF
+     - passed
+     - +9.2 ps
+     - +9.6 ps
+   * - IR drop, VDD and VSS
+     - 1.023%, under 1%
+     - 0.747%, 0.827%
+     - 0.747%, 0.827%
+   * - clock skew
+     -
+     - 28.9 ps
+     - 19.2 ps
+   * - cells
+     -
+     - 49,184
+     - 48,917
+
+The picture shows the grade's routed layout (``runs/img/fast_routed.png``,
+from ``make fast``).
+
+.. image:: img/fast_routed.png

@@ -30,3 +30,9 @@ full11,release_1_1.rst,sign-off,22.9,0.0,9.8,0,0,8610,46772,make signoff --recor
 eco11,release_1_1.rst,sign-off,12.5,0.0,14.0,0,0,8813,48905,same run; SIGNOFF PASS; 920 hold buffers; SLVT 6091 over release 1.0's 4764
 rel11 frozen,release_1_1.rst,sign-off,22.9,0.0,9.8,0,0,8610,46772,make signoff SIGNOFF_FLAGS=--release on a clean clone of eabbe37; SIGNOFF PASS; DEF equal to full11
 rel11 ECO,release_1_1.rst,sign-off,12.5,0.0,14.0,0,0,8813,48905,same clean clone; SIGNOFF PASS under the release bars; DEF equal to eco11; window check and abstract comparison pass
+study11,grade_timing_study.rst,timing study,-40.5,-5101.5,,,,,,release 1.1's ECO layout at 0.888 ns on its own parasitics; 387 failing endpoints in every datapath unit
+synth_fast_trials,fast_grade.rst,synthesis,,,,,,6695,45083,seven builds at 0.888 ns on the updated kit; LVT logic and high effort chosen under the 6798 um2 ceiling
+fast1,fast_grade.rst,sign-off,,,,0,,,,first layout of the grade; frozen failed on 249 moved pins; equiv failed on a scan restitch through a shared inverter; power and ir could not run
+fast2,fast_grade.rst,sign-off,,,,0,,,,pins from the released floorplan; restitch fixed; ir failed at 1.023% VDD on lane[9]'s bank
+fast3,fast_grade.rst,sign-off,28.9,0.0,9.2,0,0,7021,49184,M8 half a pitch lower; ir 0.747% VDD and 0.827% VSS; only record failed (no row yet)
+fast,fast_grade.rst,sign-off,33.5,0.0,9.6,0,0,7002,48917,gated branch balanced; whole sign-off with --record; SIGNOFF PASS

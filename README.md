@@ -17,6 +17,40 @@ east region, the standard cells in grey, the keep-out at the southeast
 corner, and the pins on their edges (samples west, symbols east, AHB-Lite
 north, scan south).
 
+## Release 1.2: the 1.125 GHz grade
+
+Release 1.2 adds a second grade of the same block for subcarriers at
+4.5 GBd: `clk` at 1.125 GHz (0.888 ns), signed off as its own
+configuration, `pincer_cpr_fast`. It runs the frozen RTL cycle for cycle,
+keeps release 1.1's outline, pins, macro places and abstract, and is built
+from synthesis on the updated kit, so no banned cell is ever placed and
+there is no ECO (`make fast`, views in `build/handoff_fast`). Release 1.1
+stays the 1.0625 GHz hand-off, unchanged: its two final DEFs rebuild byte
+for byte. The grade's synthesis takes LVT logic beside RVT and SLVT, its
+south window banks get a stronger grid under the abstract's obstruction,
+and its clock tree balances the datapath's gated branch against the rest
+of `clk` (see `runs/fast_grade.rst`; the timing study that chose the gains
+is `runs/grade_timing_study.rst`). No RTL patch was needed. The figures
+come from the grade's sign-off run `fast`, its own scripts and `make
+fast-timing-classes` on that run's parasitics; release 1.1's from run
+`eco11`.
+
+| Figure | Release 1.1, ECO (0.941 ns) | Target | 1.125 GHz grade (0.888 ns) |
+|---|---|---|---|
+| Setup WNS at SS with OCV, `func` | +12.5 ps | >= 0 | +33.5 ps |
+| Hold at SS and FF, both modes | +38.3 ps, +14.0 ps | >= 0 | +30.4 ps, +9.6 ps |
+| Port budgets (376 ps in, 424 ps out, AHB 1.25 ns), scan shift | met | met | met; shift setup +605.4 ps |
+| Static IR drop per rail | 0.99% VDD, 0.89% VSS (against 2%) | at most 1% | 0.75% VDD, 0.83% VSS |
+| SLVT share; banned instances | 12.5%; 0 after the ECO | at most 28%; 0, none ever placed | 7.8%; 0 at every stage |
+| Standard-cell area at the floorplan; utilization | 6,480 um2; 52.0% | at most 6,798 um2; 52 +/- 2% | 6,695 um2; 53.4% |
+| Outline, pins, obstructions, supply pins | as release 1.0 | equal to release 1.0's abstract | equal |
+| Hold buffers in all | 920 | at most 920 | 683 |
+| Register-file windows; scan chains | pass | pass | pass; pass |
+| Clock skew and slew | 16.1 ps, 33.0 ps | within the sign-off's bars | 19.2 ps, 41.6 ps |
+| Throughput; loop latency; reset release to first block | 4.0; 34; 18 cycles | 4.0; 34; 19 cycles, at most 24 | 4.0; 34; 19 cycles by the specification's count (10 to 13 in the bench runs) |
+| Cells; standard-cell power at TT; supply to plan per block | 48,905; 32.6 mW; about 59 mW | reported | 48,917; 34.2 mW; about 63 mW |
+| Release 1.1's final DEFs | 89ad4bacb052, 18375a2ad8dd | unchanged | unchanged |
+
 ## Release 1.1
 
 Release 1.1 keeps release 1.0's RTL, outline, pins, macro places and
@@ -103,9 +137,13 @@ platform.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off function checks (lock, design, bench, coverage, mutants), the flow through detailed placement with its floorplan check and on through the clock tree, equivalence of the placed netlist with the RTL, the early sign-off run on the placed design, and the own checks (SLVT share, loop latency, the chain check and scan shift simulation on the reordered chains after the clock tree, four-state control check), each also shown to reject a bad input |
-| `make` | the layout to GDS, its pictures, the kit-update ECO, and the hand-off views of both in `build/handoff` and `build/handoff_eco` (GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC per mode, manifest) |
-| `make signoff` | everything from a clean checkout to GDS and the ECO, then both whole sign-off runs, the own scripts on both final layouts, the hand-off view check, the register file clock window and the abstract comparison, each also shown to reject a bad input; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make ci` | the test command: sign-off function checks (lock, design, bench, coverage, mutants), the flow through detailed placement with its floorplan check and on through the clock tree, equivalence of the placed netlist with the RTL, the early sign-off run on the placed design, and the own checks (SLVT share, loop latency, the chain check and scan shift simulation on the reordered chains after the clock tree, four-state control check), each also shown to reject a bad input; for the 1.125 GHz grade, synthesis and placement on the updated kit with the area ceiling, no banned cell at any stage, equivalence of the placed netlist and the early sign-off run (`ci-fast`). CI leaves the grade's routing, clock tree, views and whole sign-off to `make signoff` |
+| `make` | the layout to GDS, its pictures, the kit-update ECO, the 1.125 GHz grade, and the hand-off views of all three in `build/handoff`, `build/handoff_eco` and `build/handoff_fast` (GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC per mode, manifest) |
+| `make fast` | the 1.125 GHz grade alone, to GDS with its pictures and views (`make GRADE=fast flow-gds` runs the grade's flow stages) |
+| `make signoff` | everything from a clean checkout to GDS, the ECO and the 1.125 GHz grade, then the three whole sign-off runs, the own scripts on every final layout, the hand-off view check, the register file clock window and the abstract comparison, each also shown to reject a bad input; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make fast-scripts` | the own scripts on the grade's final layout after its sign-off run in `build/signoff_runs/fast` |
+| `make grade-study` | release 1.1's ECO layout timed at 0.888 ns on its own parasitics, failing endpoints by unit |
+| `make fast-timing-classes` | the grade's slack by path class and hold buffers, beside release 1.1's ECO layout from an earlier `make timing-classes` |
 | `make handoff-check` | reads both hand-off sets back as a top level would and compares pins, port timing, insertion delay, GDS and SPEF with the layout and the sign-off |
 | `make timing-classes` | worst slack of both signed-off layouts by path class, from the sign-off runs' own parasitics, with the hold buffers by the endpoints that they serve and the release figures (`TIMING_BASELINE=` an earlier run's folder sets it beside) |
 | `make macro-window` | every register file's clock arrival and window at SS and FF on both signed-off layouts, with each input's hold margin against its own writer |
@@ -118,10 +156,10 @@ rebuilds everything in it from the committed files.
 
 ## Documents
 
-- [Specification](doc/specification.rst): function bit for bit, pipeline, clocks, resets, floorplan, power.
+- [Specification](doc/specification.rst): function bit for bit, pipeline, clocks, resets, floorplan, power, speed grades.
 - [Interface](doc/interface.rst): ports, register map, responses and ordering.
 - [Integration notes](doc/integration.rst): views, the view check, pins, supply and IR budget, clocks, resets and scan for the top level.
-- [Release notes](doc/release_notes.rst): what releases 1.1 and 1.0 contain, what a top level must reload, how to rebuild release 1.0, their sign-off and known limitations.
+- [Release notes](doc/release_notes.rst): what releases 1.2, 1.1 and 1.0 contain, which grade to instantiate, what a top level must reload, how to rebuild earlier releases, their sign-off and known limitations.
 - [Verification](doc/verification.rst): the reference model and the testbench runs.
 - [Design review](doc/design_review.rst): the review findings and the test or run that covers each.
 - [Runs](runs/runs.csv): one row per run, with a record for each that decided something.
