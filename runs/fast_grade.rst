@@ -162,7 +162,7 @@ The flow with the balanced branch (``make fast``) gave the layout that run
 
 With the sign-off run's FF parasitics the mean earliest ``clk`` arrival of
 the 6,350 gated registers is 129.7 ps and that of the other 308 registers
-129.6 ps (128.4 to 133.8 ps by branch), against 128.7 and about 120.6 ps in
+129.8 ps (128.4 to 133.8 ps by branch), against 128.7 and 121.5 ps in
 ``fast3``, and the clock skew fell from 28.9 to 19.2 ps. The
 own scripts passed on it (``make fast-scripts``): the area ceiling
 (6,694.9 um2 at the floorplan), no banned cell in any of the seven stage
