@@ -151,6 +151,17 @@ chosen by size to bring the two means closest; in the flow's estimate
 BUFx12f left the gated registers 1.3 ps after the rest, against 8.5 ps
 before, with the register files' least hold margin at 29.2 ps as before.
 
+Gains not taken
+---------------
+
+The plan listed further gains, each to be judged at placement: placing the
+NCO and mixer strip so that the table's fan-out to the four mixers is
+short, SLVT on the other cells, and clock skew across the NCO to mixer
+boundary, with a change of RTL last. The first layout already met 0.888 ns
+with 24.7 ps to spare in the flow and the sign-off's timing agreed
+(+28.9 ps in ``fast3``), so none of them was tried, and the grade runs the
+frozen RTL. Its SLVT share is 7.8%, under release 1.1's 12.5%.
+
 Final layout: run fast
 ----------------------
 
