@@ -1,13 +1,14 @@
 Pincer-CPR integration notes
 ============================
 
-Pincer-CPR is delivered as a hard block, ``pincer_cpr``, of 151.85 x
-117.99 um in ASAP7. The chip holds sixteen copies, one per subcarrier and
+Pincer-CPR is delivered as a hard block, ``pincer_cpr``, of 151.85 x 117.99
+um in ASAP7. The chip holds sixteen copies, one per subcarrier and
 polarization. This page tells you what the block needs from the top level
 and what its views contain, as of release 1.1 (commit eabbe37) for the
-1.0625 GHz grade and release 1.2 for the 1.125 GHz grade. Ports and
-registers are described in the Pincer-CPR interface page, and the release
-notes say what changed in each release and what a top level must reload.
+1.0625 GHz grade and release 1.2 (commit 2991d52) for the 1.125 GHz grade.
+Ports and registers are described in the Pincer-CPR interface page, and the
+release notes say what changed in each release and what a top level must
+reload.
 
 Views
 -----

@@ -50,9 +50,14 @@ Sign-off of release 1.2
 ``fast``), with every own script passing on its final layout: floorplan
 with the area ceiling and the chain check, no banned cell at any stage,
 SLVT share, loop latency, scan shift simulation, the view check, the
-register file window and the abstract comparison. The release run and its
-commit are in the run record "Release 1.2 sign-off". ``make signoff``
-builds and signs off all three configurations.
+register file window and the abstract comparison. Release 1.2 is commit
+2991d52. ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of it,
+standing beside the specification's locked files (run ``rel12``), gave
+``SIGNOFF PASS`` for all three configurations under the release bars, with
+every own script passing, and rebuilt release 1.1's two layouts and the
+grade's layout of run ``fast`` byte for byte. The run record "Release 1.2
+sign-off" gives the report lines. ``make signoff`` builds and signs off all
+three configurations.
 
 Building earlier releases
 ~~~~~~~~~~~~~~~~~~~~~~~~~

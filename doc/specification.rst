@@ -767,7 +767,9 @@ The block is built in two grades of the same RTL. Both hold the function
 cycle for cycle at every module's outputs, the throughput of four symbols
 per cycle and the loop latency of 34 ``clk`` cycles, and both fit the
 outline, pins, macro places and abstract of release 1.0, so that a top level
-swaps timing views, parasitics and supply figures, not the slot.
+swaps timing views, parasitics and supply figures, not the slot. The
+1.0625 GHz grade is released as release 1.1 (commit eabbe37) and the
+1.125 GHz grade as release 1.2 (commit 2991d52).
 
 .. list-table::
    :header-rows: 1

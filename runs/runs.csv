@@ -36,3 +36,6 @@ fast1,fast_grade.rst,sign-off,,,,0,,,,first layout of the grade; frozen failed o
 fast2,fast_grade.rst,sign-off,,,,0,,,,pins from the released floorplan; restitch fixed; ir failed at 1.023% VDD on lane[9]'s bank
 fast3,fast_grade.rst,sign-off,28.9,0.0,9.2,0,0,7021,49184,M8 half a pitch lower; ir 0.747% VDD and 0.827% VSS; only record failed (no row yet)
 fast,fast_grade.rst,sign-off,33.5,0.0,9.6,0,0,7002,48917,gated branch balanced; whole sign-off with --record; SIGNOFF PASS
+rel12 frozen,release_1_2.rst,sign-off,22.9,0.0,9.8,0,0,8610,46772,make signoff SIGNOFF_FLAGS=--release on a clean clone of 2991d52 beside the locked files; SIGNOFF PASS; DEF equal to full11
+rel12 ECO,release_1_2.rst,sign-off,12.5,0.0,14.0,0,0,8813,48905,same run; SIGNOFF PASS; DEF equal to eco11
+rel12 fast,release_1_2.rst,sign-off,33.5,0.0,9.6,0,0,7002,48917,same run; SIGNOFF PASS for pincer_cpr_fast; DEF equal to run fast (b5d258278c9e)

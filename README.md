@@ -24,7 +24,9 @@ Release 1.2 adds a second grade of the same block for subcarriers at
 configuration, `pincer_cpr_fast`. It runs the frozen RTL cycle for cycle,
 keeps release 1.1's outline, pins, macro places and abstract, and is built
 from synthesis on the updated kit, so no banned cell is ever placed and
-there is no ECO (`make fast`, views in `build/handoff_fast`). Release 1.1
+there is no ECO (`make fast`, views in `build/handoff_fast`). Release 1.2
+is commit 2991d52, signed off under the release bars on a clean clone (run
+`rel12`). Release 1.1
 stays the 1.0625 GHz hand-off, unchanged: its two final DEFs rebuild byte
 for byte. The grade's synthesis takes LVT logic beside RVT and SLVT, its
 south window banks get a stronger grid under the abstract's obstruction,
@@ -182,7 +184,11 @@ with their manifest, which `make handoff-check` reads back.
 
 Release 1.1 (commit eabbe37, clocking of the register files and the scan
 order) is signed off under the release bars on a clean clone (run
-`rel11`).
+`rel11`). Release 1.2 (commit 2991d52, the 1.125 GHz grade) is signed off
+under the release bars on a clean clone standing beside the
+specification's locked files (run `rel12`): `SIGNOFF PASS` for
+`pincer_cpr`, `pincer_cpr_eco` and `pincer_cpr_fast`, with release 1.1's
+two final DEFs unchanged (see `runs/release_1_2.rst`).
 
 Open, each for the reason given:
 
