@@ -8,6 +8,7 @@ include tools/sim.mk
 include tools/scan.mk
 include flow/flow.mk
 include eco/eco.mk
+include tools/equiv.mk
 include scripts/handoff_check.mk
 include scripts/timing_classes.mk
 include scripts/abstract_check.mk
@@ -39,7 +40,14 @@ ci-function:
 
 ci-flow: flow-detail flow-check
 
-ci-equiv: flow-equiv
+# The RTL to the placed netlist, that to the clock tree netlist (the last that CI's flow writes), and the
+# clock tree step's bad input
+ci-equiv:
+	@rm -f $(EQUIV_TABLE)
+	$(MAKE) --no-print-directory flow-equiv
+	$(MAKE) --no-print-directory equiv-cts
+	$(MAKE) --no-print-directory equiv-cts-bad
+	cat $(EQUIV_TABLE) $(EQUIV_BAD_DIR)/equiv.txt
 
 # Judge constraints and taps on the placed design
 ci-early: flow-detail
@@ -93,9 +101,12 @@ signoff: flow-gds handoff eco eco-handoff fast
 	$(MAKE) signoff-scripts || status=1; \
 	signoff run signoff/pincer_cpr_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/eco || status=1; \
 	$(MAKE) signoff-eco-scripts || status=1; \
+	$(MAKE) equiv-chain || status=1; \
+	$(MAKE) equiv-cts-bad || status=1; \
 	signoff run $(FAST_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(FAST_SIGNOFF) || status=1; \
 	$(MAKE) fast-scripts || status=1; \
 	$(MAKE) fast-scripts-bad || status=1; \
+	$(MAKE) fast-equiv || status=1; \
 	$(MAKE) handoff-check || status=1; \
 	$(MAKE) handoff-check-bad || status=1; \
 	$(MAKE) macro-window || status=1; \

@@ -6,7 +6,7 @@ ECO_DIR ?= build/flow_eco
 ECO_FINAL = $(ECO_DIR)/final/$(TOP)_eco
 ECO_HANDOFF_DIR ?= build/handoff_eco
 
-.PHONY: eco-kit eco eco-handoff eco-check
+.PHONY: eco-kit eco eco-handoff eco-check equiv-eco
 
 # Derive the updated kit from the installed one
 eco-kit: $(ECO_KIT_DIR)/banned_cells.txt
@@ -17,30 +17,30 @@ $(ECO_KIT_DIR)/banned_cells.txt: eco/kit_update.py
 $(addprefix $(ECO_KIT_DIR)/,asap7_tech_1x_201209.lef setRC.tcl rcx_patterns.rules): $(ECO_KIT_DIR)/banned_cells.txt ;
 
 # Apply the ECO to the frozen final database, which the flow rebuilds first when its inputs changed
-eco: $(ECO_FINAL).gds
-$(ECO_FINAL).def: $(FLOW_DIR)/8_finish.sha256 $(ECO_KIT_DIR)/banned_cells.txt flow/9_eco.tcl $(FLOW_COMMON)
-	@mkdir -p $(ECO_DIR)/logs
-	@echo "eco: running flow/9_eco.tcl, log in $(ECO_DIR)/logs/9_eco.log"
-	@if ! FLOW_DIR=$(FLOW_DIR) ECO_DIR=$(ECO_DIR) ECO_KIT_DIR=$(ECO_KIT_DIR) \
-	  $(PNR_RUN) flow/9_eco.tcl > $(ECO_DIR)/logs/9_eco.log 2>&1; then \
-	  tail -n 40 $(ECO_DIR)/logs/9_eco.log; echo "eco: 9_eco failed"; exit 1; \
-	fi
-	@grep '^flow:' $(ECO_DIR)/logs/9_eco.log
+# Like the flow's stages, the ECO and its GDS rerun only when the content of their inputs changed.
+eco: $(ECO_DIR)/gds.sha256
+$(ECO_DIR)/9_eco.sha256: $(FLOW_DIR)/8_finish.sha256 $(ECO_KIT_DIR)/banned_cells.txt flow/9_eco.tcl $(FLOW_COMMON) FORCE
+	$(call by_content,9_eco,$(filter-out FORCE,$^),FLOW_DIR=$(FLOW_DIR) ECO_DIR=$(ECO_DIR) ECO_KIT_DIR=$(ECO_KIT_DIR) \
+	  $(PNR_RUN) flow/9_eco.tcl,$(ECO_FINAL).def,$(ECO_DIR))
 	@cat $(ECO_FINAL).eco.rpt
 
-$(ECO_FINAL).gds: $(ECO_FINAL).def flow/gds_merge.py
-	klayout -zz -r flow/gds_merge.py -rd def_file=$(ECO_FINAL).def -rd gds=$@ -rd top=$(TOP) \
-	  > $(ECO_DIR)/logs/gds.log 2>&1 || { tail -n 20 $(ECO_DIR)/logs/gds.log; exit 1; }
+$(ECO_DIR)/gds.sha256: $(ECO_DIR)/9_eco.sha256 flow/gds_merge.py FORCE
+	$(call by_content,gds,$(filter-out FORCE,$^),klayout -zz -r flow/gds_merge.py -rd def_file=$(ECO_FINAL).def \
+	  -rd gds=$(ECO_FINAL).gds -rd top=$(TOP),$(ECO_FINAL).gds,$(ECO_DIR))
 
 # Views of the ECO database for chip integration
-eco-handoff: $(ECO_FINAL).gds
+eco-handoff: $(ECO_DIR)/gds.sha256
 	$(call write_handoff,$(ECO_FINAL).odb,$(ECO_FINAL).gds,$(ECO_FINAL).v,$(ECO_HANDOFF_DIR),$(ECO_DIR)/logs,$(ECO_KIT_DIR))
 
 # No banned instance, macros in their frozen places, and the changed share
 # The check must also reject the frozen layout, which holds banned instances.
-eco-check: $(ECO_FINAL).def
+eco-check: $(ECO_DIR)/9_eco.sha256
 	python3 eco/check_eco.py --banned $(ECO_KIT_DIR)/banned_cells.txt --frozen $(FLOW_DIR)/final/$(TOP).def $(ECO_FINAL).def
 	python3 scripts/check_slvt.py $(ECO_FINAL).def
 	! python3 eco/check_eco.py --banned $(ECO_KIT_DIR)/banned_cells.txt --frozen $(FLOW_DIR)/final/$(TOP).def \
 	  $(FLOW_DIR)/final/$(TOP).def > /dev/null
 	@echo "eco-check: the ECO layout passed and the frozen layout was rejected"
+
+# Equivalence of the ECO netlist with the frozen routed netlist, the last step of the ECO layout's chain
+equiv-eco: $(ECO_DIR)/9_eco.sha256
+	$(call equiv_step,$(ECO_DIR)/equiv_eco,$(FLOW_DIR)/final/$(TOP).v,$(ECO_FINAL).v)

@@ -39,20 +39,21 @@ PLACED_PICTURE ?= $(FLOW_DIR)/placed.png
 # Run a stage only when the content of its inputs has changed
 # Each stage keeps the SHA-256 of its inputs in a stamp; the stamp of the stage before is one of them, and
 # it holds the sum of that stage's DEF, so an unchanged result stops the rerun there.
-# $(1): stage, $(2): inputs, $(3): command, $(4): result whose sum goes into the stamp
+# $(1): stage, $(2): inputs, $(3): command, $(4): result whose sum goes into the stamp,
+# $(5): folder of the stamp and the log, the flow's build folder if empty
 define by_content
-	@mkdir -p $(FLOW_DIR)/logs
+	@mkdir -p $(or $(5),$(FLOW_DIR))/logs
 	@sum=$$(cat $(2) | sha256sum | cut -d' ' -f1); \
-	if [ -f $(FLOW_DIR)/$(1).sha256 ] && [ -f $(4) ] && [ "$$(head -1 $(FLOW_DIR)/$(1).sha256)" = "$$sum" ]; then \
+	if [ -f $(or $(5),$(FLOW_DIR))/$(1).sha256 ] && [ -f $(4) ] && [ "$$(head -1 $(or $(5),$(FLOW_DIR))/$(1).sha256)" = "$$sum" ]; then \
 	  echo "flow: $(1) is up to date"; \
 	else \
-	  echo "flow: running $(1), log in $(FLOW_DIR)/logs/$(1).log"; \
-	  rm -f $(FLOW_DIR)/$(1).sha256; \
-	  if ! ($(3)) > $(FLOW_DIR)/logs/$(1).log 2>&1; then \
-	    tail -n 40 $(FLOW_DIR)/logs/$(1).log; echo "flow: $(1) failed"; exit 1; \
+	  echo "flow: running $(1), log in $(or $(5),$(FLOW_DIR))/logs/$(1).log"; \
+	  rm -f $(or $(5),$(FLOW_DIR))/$(1).sha256; \
+	  if ! ($(3)) > $(or $(5),$(FLOW_DIR))/logs/$(1).log 2>&1; then \
+	    tail -n 40 $(or $(5),$(FLOW_DIR))/logs/$(1).log; echo "flow: $(1) failed"; exit 1; \
 	  fi; \
-	  grep '^flow:' $(FLOW_DIR)/logs/$(1).log || true; \
-	  { echo $$sum; sha256sum < $(4) | cut -d' ' -f1; } > $(FLOW_DIR)/$(1).sha256; \
+	  grep '^flow:' $(or $(5),$(FLOW_DIR))/logs/$(1).log || true; \
+	  { echo $$sum; sha256sum < $(4) | cut -d' ' -f1; } > $(or $(5),$(FLOW_DIR))/$(1).sha256; \
 	fi
 endef
 
@@ -100,6 +101,18 @@ flow-gds: $(FLOW_DIR)/gds.sha256
 $(FLOW_DIR)/gds.sha256: $(FLOW_DIR)/8_finish.sha256 flow/gds_merge.py FORCE
 	$(call by_content,gds,$(filter-out FORCE,$^),klayout -zz -r flow/gds_merge.py \
 	  -rd def_file=$(FLOW_DIR)/final/$(TOP).def -rd gds=$(FLOW_DIR)/final/$(TOP).gds -rd top=$(TOP),$(FLOW_DIR)/final/$(TOP).gds)
+
+# Prove each netlist that the flow writes equal to the one before it: the RTL to the placed netlist, the
+# placed to the clock tree netlist, that to the routed netlist and, for the released grade, the routed
+# netlist to the ECO netlist. Every step runs; the target fails if any did, after printing the table.
+.PHONY: equiv-chain
+equiv-chain:
+	@rm -f $(EQUIV_TABLE)
+	status=0; \
+	for step in flow-equiv equiv-cts equiv-route $(if $(GRADE),,equiv-eco); do \
+	  $(MAKE) --no-print-directory $$step || status=1; \
+	done; \
+	echo "equiv: chain of $(FLOW_DIR)"; cat $(EQUIV_TABLE); exit $$status
 
 # Check the floorplan and the placement against the floorplan targets
 .PHONY: flow-check

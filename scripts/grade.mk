@@ -16,13 +16,17 @@ FAST_BAD_DIR := build/fast_bad
 FAST_MACRO_REFERENCE ?= $(FLOW_DIR)/final/$(TOP).def
 grade_make := $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory GRADE=fast
 
-.PHONY: fast fast-handoff fast-scripts fast-scripts-bad fast-checks
+.PHONY: fast fast-handoff fast-scripts fast-scripts-bad fast-checks fast-equiv
 
 # Build the grade to GDS with its pictures and views
 fast: eco-kit
 	$(grade_make) flow-gds flow-routed-picture flow-readme-picture handoff
 
 fast-handoff: fast
+
+# The grade's chain of equivalence steps, from the RTL to its routed netlist
+fast-equiv: eco-kit
+	$(grade_make) equiv-chain
 
 # Own scripts on the grade's final layout, after its sign-off run in $(FAST_SIGNOFF)
 # Each runs before the target fails, so that one report shows every fault.
