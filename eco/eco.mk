@@ -19,7 +19,8 @@ $(addprefix $(ECO_KIT_DIR)/,asap7_tech_1x_201209.lef setRC.tcl rcx_patterns.rule
 # Apply the ECO to the frozen final database, which the flow rebuilds first when its inputs changed
 # Like the flow's stages, the ECO and its GDS rerun only when the content of their inputs changed.
 eco: $(ECO_DIR)/gds.sha256
-$(ECO_DIR)/9_eco.sha256: $(FLOW_DIR)/8_finish.sha256 $(ECO_KIT_DIR)/banned_cells.txt flow/9_eco.tcl $(FLOW_COMMON) FORCE
+$(ECO_DIR)/9_eco.sha256: $(FLOW_DIR)/8_finish.sha256 $(ECO_KIT_DIR)/banned_cells.txt flow/9_eco.tcl flow/updated_kit.tcl \
+  $(FLOW_COMMON) FORCE
 	$(call by_content,9_eco,$(filter-out FORCE,$^),FLOW_DIR=$(FLOW_DIR) ECO_DIR=$(ECO_DIR) ECO_KIT_DIR=$(ECO_KIT_DIR) \
 	  $(PNR_RUN) flow/9_eco.tcl,$(ECO_FINAL).def,$(ECO_DIR))
 	@cat $(ECO_FINAL).eco.rpt

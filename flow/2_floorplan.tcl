@@ -302,28 +302,25 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 # A grade whose register files draw more may give the south row of window banks, where the drop is worst,
 # denser M5 straps of their own (macro_south_m5_strap). That row alone is mirrored, so the grids part by
 # orientation.
+# name: grid, strap: the M5 straps, args: which register files, by orientation
+proc macro_grid {name strap args} {
+  global macro_master macro_grid_halo cut_pitch_m5_m8 stack_max_rows
+  define_pdn_grid -name $name -macro -cells $macro_master {*}$args -voltage_domains CORE \
+    -halo [list $macro_grid_halo $macro_grid_halo $macro_grid_halo $macro_grid_halo]
+  add_pdn_stripe -grid $name -layer M5 -width [dict get $strap width] -spacing [dict get $strap spacing] \
+    -pitch [dict get $strap pitch] -offset [dict get $strap offset]
+  add_pdn_connect -grid $name -layers {M4 M5}
+  add_pdn_connect -grid $name -layers {M5 M6}
+  add_pdn_connect -grid $name -layers {M5 M8} -cut_pitch $cut_pitch_m5_m8 -max_rows $stack_max_rows
+}
 set other_orients {}
 if {[info exists macro_south_m5_strap]} {
   set south_orient [dict get $macro_orientation south]
   set other_orients [list -orient [lsort -unique [lsearch -all -inline -not [dict values $macro_orientation] $south_orient]]]
-  define_pdn_grid -name macros_south -macro -cells $macro_master -orient $south_orient -voltage_domains CORE \
-    -halo [list $macro_grid_halo $macro_grid_halo $macro_grid_halo $macro_grid_halo]
-  add_pdn_stripe -grid macros_south -layer M5 -width [dict get $macro_south_m5_strap width] \
-    -spacing [dict get $macro_south_m5_strap spacing] -pitch [dict get $macro_south_m5_strap pitch] \
-    -offset [dict get $macro_south_m5_strap offset]
-  add_pdn_connect -grid macros_south -layers {M4 M5}
-  add_pdn_connect -grid macros_south -layers {M5 M6}
-  add_pdn_connect -grid macros_south -layers {M5 M8} -cut_pitch $cut_pitch_m5_m8 -max_rows $stack_max_rows
+  macro_grid macros_south $macro_south_m5_strap -orient $south_orient
   puts "flow: the south banks ($south_orient) get M5 straps of $macro_south_m5_strap"
 }
-define_pdn_grid -name macros -macro -cells $macro_master {*}$other_orients -voltage_domains CORE \
-  -halo [list $macro_grid_halo $macro_grid_halo $macro_grid_halo $macro_grid_halo]
-add_pdn_stripe -grid macros -layer M5 -width [dict get $macro_m5_strap width] \
-  -spacing [dict get $macro_m5_strap spacing] -pitch [dict get $macro_m5_strap pitch] \
-  -offset [dict get $macro_m5_strap offset]
-add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M6}
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch $cut_pitch_m5_m8 -max_rows $stack_max_rows
+macro_grid macros $macro_m5_strap {*}$other_orients
 
 pdngen
 

@@ -6,14 +6,8 @@ set out_dir $::env(ECO_DIR)
 set kit_dir $::env(ECO_KIT_DIR)
 set eco_top ${top}_eco
 
-# Take the updated kit's technology LEF, wire RC and extraction rules
-set tech_lef $kit_dir/[file tail $tech_lef]
-set rc_script $kit_dir/setRC.tcl
-set rcx_rules $kit_dir/rcx_patterns.rules
-
-# Ban the cells that the update bans
-set banned [split [string trim [read [open $kit_dir/banned_cells.txt]]] "\n"]
-lappend dont_use_cells {*}$banned
+# Take the updated kit's technology LEF, wire RC and extraction rules, and ban the cells that it bans
+source [file join [file dirname [info script]] updated_kit.tcl]
 puts "flow: [llength $banned] cells banned by the kit update"
 
 set ::clock_tree_built 1

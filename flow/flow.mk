@@ -13,7 +13,8 @@ ifeq ($(GRADE),fast)
 FLOW_DIR := build/flow_fast
 CONSTRAINTS_DIR := constraints/fast
 GRADE_SETTINGS := flow/settings_fast.tcl
-GRADE_KIT_FILES := $(addprefix $(ECO_KIT_DIR)/,banned_cells.txt asap7_tech_1x_201209.lef setRC.tcl rcx_patterns.rules)
+GRADE_KIT_FILES := flow/updated_kit.tcl \
+  $(addprefix $(ECO_KIT_DIR)/,banned_cells.txt asap7_tech_1x_201209.lef setRC.tcl rcx_patterns.rules)
 GRADE_SYNTH_ENV := SYNTH_KIT_DIR=$(ECO_KIT_DIR) $(GRADE_SYNTH_OPTIONS)
 GRADE_SYNTH_INPUTS := $(GRADE_KIT_FILES) tools/flow.mk
 GRADE_ENV := FLOW_GRADE_SETTINGS=$(GRADE_SETTINGS) ECO_KIT_DIR=$(ECO_KIT_DIR)

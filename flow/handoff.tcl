@@ -6,13 +6,10 @@ set handoff_dir $::env(HANDOFF_DIR)
 set view $::env(HANDOFF_VIEW)
 set corner $::env(HANDOFF_CORNER)
 
-# Take the updated kit for the ECO's views
+# Take the updated kit for the views of the ECO and of the 1.125 GHz grade
 if {[info exists ::env(ECO_KIT_DIR)]} {
   set kit_dir $::env(ECO_KIT_DIR)
-  set tech_lef $kit_dir/[file tail $tech_lef]
-  set rc_script $kit_dir/setRC.tcl
-  set rcx_rules $kit_dir/rcx_patterns.rules
-  lappend dont_use_cells {*}[split [string trim [read [open $kit_dir/banned_cells.txt]]] "\n"]
+  source [file join [file dirname [info script]] updated_kit.tcl]
 }
 
 # Load only this corner's libraries

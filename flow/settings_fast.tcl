@@ -1,19 +1,15 @@
 # Flow settings of the 1.125 GHz speed grade
 
 # flow/kit.tcl reads this file after flow/settings.tcl when FLOW_GRADE_SETTINGS names it. The grade is built
-# from synthesis on the updated kit, so the kit's technology LEF, wire RC, extraction rules and banned cells
-# replace the installed ones, and its constraints are the grade's own. Every other setting is the released
+# from synthesis on the updated kit, so the kit's settings (flow/updated_kit.tcl) replace the installed ones,
+# and its constraints are the grade's own. Every other setting is the released
 # grade's, so that outline, pins, macro places and the abstract stay.
-set grade_kit_dir build/kit_eco
+set kit_dir build/kit_eco
 if {[info exists ::env(ECO_KIT_DIR)]} {
-  set grade_kit_dir $::env(ECO_KIT_DIR)
+  set kit_dir $::env(ECO_KIT_DIR)
 }
-set tech_lef $grade_kit_dir/[file tail $tech_lef]
-set rc_script $grade_kit_dir/setRC.tcl
-set rcx_rules $grade_kit_dir/rcx_patterns.rules
-set grade_banned [split [string trim [read [open $grade_kit_dir/banned_cells.txt]]] "\n"]
-lappend dont_use_cells {*}$grade_banned
-puts "flow: speed grade on the updated kit in $grade_kit_dir, [llength $grade_banned] cells banned"
+source [file join [file dirname [info script]] updated_kit.tcl]
+puts "flow: speed grade on the updated kit in $kit_dir, [llength $banned] cells banned"
 
 # Constraints at 0.888 ns
 set main_sdc constraints/fast/func.sdc
