@@ -328,3 +328,69 @@ sign-off run.
      - minor
      - this part
      - the document itself
+
+Release 1.3
+-----------
+
+A derivative in a smaller outline was planned after release 1.2 and
+reviewed by reading against the requirements, the plan and the released
+records; rows R29 to R31 are its serious findings, and the plan was
+withdrawn because no fix keeps both the requirements and the smaller
+outline. Rows F1 to F6 come from a reading of release 1.2's records (the
+grade's timing study, synthesis trials, grid change, branch balance,
+pictures and release run). Release 1.3 changes no layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R29
+     - a 14,900 um2 outline starts at about 63% of the core less the keep-out, against the 52% that the requirements fix; at 54% this netlist needs about 17,250 um2
+     - serious
+     - none that keeps the smaller outline: the derivative is withdrawn and every configuration keeps the 52% start
+     - the floorplan check (52 +/- 2 points) on every configuration, in ``make ci`` and ``make signoff``
+   * - R30
+     - eight banks with their pin channels and halos need 83.2 um of width west of the keep-out, which has about 81.8 um
+     - serious
+     - withdrawn with R29
+     - none needed: the released floorplan is unchanged
+   * - R31
+     - scaling the west edge would move the pins under the abutting channelizer (``clk`` from 54.1 to about 49 um)
+     - serious
+     - withdrawn with R29; every configuration keeps release 1.0's pins
+     - ``make abstract-compare`` and ``make fast-checks`` against release 1.0's abstract on every hand-off set
+   * - F1
+     - the flow's equivalence run proves the placed netlist, while CI's flow goes on through the clock tree and the scan restitch; in run ``fast1`` the restitch made ``derotate.out_sym_i[7:0]`` read a scan flop, and only the sign-off's equiv and workload runs on the final netlist caught it
+     - serious
+     - each netlist that the flow writes is proven equal to the one before it (placed, clock tree, routed, ECO), with registers paired by name; CI proves its last netlist, the clock tree netlist
+     - ``make equiv-chain`` and ``make fast-equiv`` (in ``make signoff``); ``ci-equiv``; the clock tree step refuses ``fast1``'s fault put back into a copy of the clock tree netlist (``equiv-cts-bad``)
+   * - F2
+     - the sign-off's RTL check leaves about 1,900 registers' next states (the derotation products) to 20,000 random cycles, and nothing in the flow proved them after placement
+     - serious
+     - the RTL step (with the synthesis stages as hints) and the netlist steps prove every compare point, the derotation products among them
+     - the step counts of run ``rel13`` (run record "Equivalence chain")
+   * - F3
+     - the README was about 15,000 characters with three release tables
+     - minor
+     - the README keeps the design, one picture and one table of targets against results for the three layouts; the release tables moved to the release notes
+     - the README itself
+   * - F4
+     - ``area_um2`` in the runs table counted the register files up to release 1.2's 1.0625 GHz rows and not in the grade's rows
+     - minor
+     - one meaning, the standard-cell area, stated in the runs documentation; rows corrected from the figures on record, five left empty with the old figure in their note
+     - ``runs/README.rst`` and the rows' notes
+   * - F5
+     - the updated kit's settings were written twice (the ECO stage and the grade's settings), and the grade's south-bank grid repeated the macro grid's lines
+     - minor
+     - ``flow/updated_kit.tcl`` holds them for the ECO, the grade and the views; the macro grid is one procedure called for each grid
+     - the three final DEFs unchanged (89ad4bacb052, 18375a2ad8dd, b5d258278c9e) in run ``rel13``
+   * - F6
+     - the release run of 1.2 took release 1.0's views from an existing worktree
+     - minor
+     - the release run builds release 1.0's views from 17f5027 within the run
+     - run ``rel13``

@@ -1,6 +1,42 @@
 Pincer-CPR release notes
 ========================
 
+Release 1.3
+-----------
+
+Release 1.3 changes no layout. All three final layouts (the 1.0625 GHz
+ECO layout, its frozen reference and the 1.125 GHz grade) rebuild byte for
+byte, and their hand-off views are those of release 1.2, so a top level
+reloads nothing. It adds proof that every netlist the flow writes keeps
+the function:
+
+* Each netlist that the flow writes is proven equal to the one before it:
+  the RTL to the placed netlist as before, then the placed to the clock
+  tree netlist with the reordered scan chains, that to the routed netlist
+  and, for the ECO layout, the frozen routed netlist to the ECO netlist,
+  with ``scan_en`` held low and the scan outputs removed. Every compare
+  point of every step is proven, the derotation products included, which
+  the sign-off's RTL check covers by random cycles (run record
+  "Equivalence chain"). ``make equiv-chain`` and ``make fast-equiv`` run
+  the chains, and ``make signoff`` runs both.
+* The clock tree step refuses a copy of the clock tree netlist with the
+  scan restitch fault of the grade's first layout put back.
+* CI proves the last netlist of its own flow, the clock tree netlist.
+* The updated kit's settings stand in one file that the ECO stage, the
+  grade and the views read, and the ECO stage reruns by the content of its
+  inputs, as the flow's stages do.
+* The README is cut to the design, one picture and one table of targets
+  against results; each release's own targets are in its section here.
+* ``area_um2`` in the runs table has one meaning, the standard-cell area
+  without the register files (``runs/README.rst``).
+* The open items stand in ``tb/pending``, the specification's list, and
+  ``signoff/pending`` is gone, since the sign-off takes only one list.
+
+Sign-off of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The release run is recorded in the run record "Release 1.3 sign-off".
+
 Release 1.2
 -----------
 
@@ -26,6 +62,73 @@ layouts rebuild byte for byte.
 * The scan reorder no longer moves the input of a buffer that the function
   shares with a chain's ``scan_out``, which broke the grade's first
   layout; release 1.1's layouts never met that case and are unchanged.
+
+Targets of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's figures come from its sign-off run ``fast``, its own scripts
+and ``make fast-timing-classes`` on that run's parasitics; release 1.1's
+from run ``eco11``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1, ECO (0.941 ns)
+     - Target
+     - 1.125 GHz grade (0.888 ns)
+   * - Setup WNS at SS with OCV, ``func``
+     - +12.5 ps
+     - >= 0
+     - +33.5 ps
+   * - Hold at SS and FF, both modes
+     - +38.3 ps, +14.0 ps
+     - >= 0
+     - +30.4 ps, +9.6 ps
+   * - Port budgets (376 ps in, 424 ps out, AHB 1.25 ns), scan shift
+     - met
+     - met
+     - met; shift setup +605.4 ps
+   * - Static IR drop per rail
+     - 0.99% VDD, 0.89% VSS (against 2%)
+     - at most 1%
+     - 0.75% VDD, 0.83% VSS
+   * - SLVT share; banned instances
+     - 12.5%; 0 after the ECO
+     - at most 28%; 0, none ever placed
+     - 7.8%; 0 at every stage
+   * - Standard-cell area at the floorplan; utilization
+     - 6,480 um2; 52.0%
+     - at most 6,798 um2; 52 +/- 2%
+     - 6,695 um2; 53.4%
+   * - Outline, pins, obstructions, supply pins
+     - as release 1.0
+     - equal to release 1.0's abstract
+     - equal
+   * - Hold buffers in all
+     - 920
+     - at most 920
+     - 683
+   * - Register-file windows; scan chains
+     - pass
+     - pass
+     - pass; pass
+   * - Clock skew and slew
+     - 16.1 ps, 33.0 ps
+     - within the sign-off's bars
+     - 19.2 ps, 41.6 ps
+   * - Throughput; loop latency; reset release to first block
+     - 4.0; 34; 18 cycles
+     - 4.0; 34; 19 cycles, at most 24
+     - 4.0; 34; 19 cycles by the specification's count (10 to 13 in the bench runs)
+   * - Cells; standard-cell power at TT; supply to plan per block
+     - 48,905; 32.6 mW; about 59 mW
+     - reported
+     - 48,917; 34.2 mW; about 63 mW
+   * - Release 1.1's final DEFs
+     - 89ad4bacb052, 18375a2ad8dd
+     - unchanged
+     - unchanged
 
 Which grade to instantiate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -86,6 +189,83 @@ orders the scan chains. It removes most of release 1.0's hold buffers.
 * The clock tree and routing repairs aim 5 ps past zero in setup.
 * The ECO recipe is unchanged and runs on the new frozen database.
 
+Targets of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+The hold buffer, class and SLVT figures come from ``make timing-classes``
+on the own parasitics of runs ``full11`` (frozen) and ``eco11`` (ECO), and
+those of release 1.0 from runs ``full3`` and ``eco2``. Figures that rest
+on the register file's typical-only view are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Release 1.0, ECO (frozen)
+     - Release 1.1, ECO (frozen)
+   * - Hold buffers on register-file inputs
+     - at most a tenth of 1.0's
+     - 1,812 (1,735)
+     - 26 (23)
+   * - Hold buffers on scan inputs only
+     - at most a quarter of 1.0's
+     - 1,094 (531); 1,280 (677) with port registers' scan inputs
+     - 210 (85), port registers' scan inputs included
+   * - Hold buffers in all
+     - at most 1,300 (1,000)
+     - 3,664 (2,821)
+     - 920 (649)
+   * - Setup WNS at SS, ``func``
+     - no worse than 1.0's
+     - +11.1 ps (+21.8 ps)
+     - +12.5 ps (+22.9 ps)
+   * - Register-file read, setup at SS
+     - reported
+     - +68.0 ps (+89.3 ps)
+     - +147.8 ps (+157.0 ps)
+   * - Register-file inputs, setup at SS
+     - at least 0
+     - +176.8 ps (+205.8 ps)
+     - +207.8 ps (+232.1 ps)
+   * - SLVT instances and share
+     - no more than 1.0's, at most 28%
+     - 4,764, 9.3% (6,118, 12.5%)
+     - **6,091**, 12.5% (5,856, 12.5%), missed in the ECO layout
+   * - Cells
+     - reported
+     - 51,021 (48,751)
+     - 48,905 (46,772)
+   * - Standard-cell power at TT, workload
+     - reported
+     - 32.5 mW (31.6 mW)
+     - 32.6 mW (31.4 mW)
+   * - ECO changed share, banned instances
+     - reported, 0
+     - 20.2%, 0
+     - 19.9%, 0
+   * - Hold at SS and FF
+     - slack >= 0
+     - +34.0 ps, +12.2 ps (+26.4 ps, +8.4 ps)
+     - +38.3 ps, +14.0 ps (+25.5 ps, +9.8 ps)
+   * - Static IR drop
+     - at most 2% per rail
+     - 0.99% (0.99%)
+     - 0.99% (0.99%)
+   * - Abstract against release 1.0
+     - unchanged
+     -
+     - unchanged (outline, 304 pins with their shapes, obstructions, supply pins)
+
+The ECO layout carries more SLVT cells than release 1.0's because the
+unchanged ECO recipe's setup repair puts more cells back in SLVT after the
+banned cells are swapped out. The miss stays listed in the open items (``tb/pending``)
+with its cause (run record "Release 1.1 sign-off"). The scan-only count
+follows the rule of the timing record, under which a buffer that serves
+only a port register's scan input counts as scan-only. Release 1.0's
+closing record counted those under port registers, which gave its 1,094
+and 531.
+
 What a top level must reload
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -115,9 +295,10 @@ configurations under the release bars, and every own script passed on both
 layouts, the register file clock window and the abstract comparison among
 them. Both final layouts equal those of the checkout's runs ``full11`` and
 ``eco11``. The run record "Release 1.1 sign-off" gives the report lines and
-the figures by class, and the README the targets. Every target is met in
+the figures by class, and "Targets of release 1.1" above the targets.
+Every target is met in
 both layouts except the ECO layout's SLVT count, 6,091 against release
-1.0's 4,764, which ``signoff/pending`` lists with its cause.
+1.0's 4,764, which the open items (``tb/pending``) list with its cause.
 
 Known limitations of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -176,6 +357,99 @@ against.
      - functional (``func``) and scan shift (``shift``)
    * - Corners
      - SS (setup), TT (power) and FF (hold), with OCV of 5%
+
+Targets of release 1.0
+----------------------
+
+The figures come from the sign-off runs ``full3`` (frozen) and ``eco2``
+(ECO); run ``rel1`` rebuilt both layouts byte for byte and gave every
+figure again. Figures that rest on the register file's typical-only view
+are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Frozen (``full3``)
+     - ECO, released (``eco2``)
+   * - Throughput
+     - 4 symbols per cycle
+     - 4.0 (bench ``workload``)
+     - same RTL
+   * - Loop latency
+     - at most 40 cycles
+     - 34
+     - 34
+   * - Core setup at SS, 0.63 V, 100 C, OCV, 28 ps
+     - slack >= 0
+     - +21.8 ps
+     - +11.1 ps
+   * - Setup in scan shift at SS
+     - slack >= 0
+     - +590.6 ps
+     - +595.9 ps
+   * - Hold at SS and FF, 8 ps
+     - slack >= 0
+     - +26.4 ps SS, +8.4 ps FF
+     - +34.0 ps SS, +12.2 ps FF
+   * - Port budgets (376 ps in, 424 ps out, 1.25 ns AHB)
+     - met
+     - met
+     - met
+   * - Clock skew and slew
+     - within the sign-off's bars
+     - 13.8 ps, 30.8 ps
+     - 12.9 ps, 31.6 ps
+   * - Die area
+     - at most 17,920 um2
+     - 17,917 um2 (151.85 x 117.99 um)
+     - unchanged
+   * - Utilization at the floorplan
+     - 52 +/- 2% of the core less the keep-out
+     - 52.0%
+     - outline kept
+   * - SLVT share
+     - at most 28% of cells
+     - 12.5%
+     - 9.3%
+   * - Static IR drop
+     - at most 2% per rail
+     - 0.99% VDD, 0.89% VSS
+     - 0.99% VDD, 0.89% VSS
+   * - Power at TT (workload), standard cells
+     - estimate only
+     - 31.6 mW
+     - 32.5 mW
+   * - Power at TT, with the register files as the sign-off loads them
+     - estimate only
+     - 159.5 mW
+     - 160.3 mW
+   * - DRC, LVS, routing
+     - clean
+     - clean
+     - clean
+   * - Banned instances after the kit update
+     - 0
+     - 3,635
+     - 0
+   * - Changed instances
+     - reported
+     -
+     - 20.2% of the frozen cells
+   * - Cells
+     - about 52,000 placed
+     - 48,751 (43,079 after synthesis)
+     - 51,021
+   * - Hand-off view check
+     - pass
+     - pass
+     - pass
+
+The sign-off loads each register file with 7.1 mW, its typical view's
+5.6 mW and the specification's 1.5 mW, so the IR drop is an upper bound and
+the total power is not the block's figure for the chip's supply plan (see
+the integration notes, Supply).
 
 Hand-off set
 ------------
@@ -240,8 +514,8 @@ final DEF files equal those of runs ``full3`` and ``eco2``, and every main
 figure equalled theirs. The own scripts passed on both layouts: floorplan,
 SLVT share, loop latency, scan shift simulation, four-state control check,
 the ECO check and the hand-off view check, and the bad inputs of the ECO
-check and the view check were rejected. The README's table gives the main
-figures, and the run record "Release 1.0 sign-off from a clean clone" the
+check and the view check were rejected. "Targets of release 1.0" above
+gives the main figures, and the run record "Release 1.0 sign-off from a clean clone" the
 report lines.
 
 Known limitations
@@ -259,6 +533,9 @@ Known limitations
   empty black boxes, and DRC and LVS see only their LEF pins.
 * The sign-off's RTL check covers about 1,900 of its 22,501 compare points
   (the derotation products) by 20,000 random cycles rather than by proof.
+  From release 1.3 the flow's equivalence chain proves them on every
+  netlist from placement to the final one (run record "Equivalence
+  chain").
 * The three SPEF files hold the same wiring, because the kit has one set of
   extraction rules.
 * No top-level flow has read the views. The view check stands in for it,

@@ -451,3 +451,17 @@ netlist in the middle of chain 0 and must fail. With ``SCAN_BREAK=si`` (the
 default), one scan input is cut and tied low, which the trace reports. With
 ``SCAN_BREAK=enable``, one scan enable is tied low instead, which only the
 simulation can see. CI runs the second, on the clock tree stage's netlist.
+
+Equivalence of the netlists
+---------------------------
+
+The function of every netlist that the flow writes is proven, not
+simulated: the placed netlist against the RTL, and each later netlist (the
+clock tree netlist with the reordered chains, the routed netlist and the
+ECO netlist) against the one before it, with ``scan_en`` held low. Every
+compare point is proven in each step; the run record "Equivalence chain"
+gives the counts, and ``make equiv-cts-bad`` shows the clock tree step
+refusing a scan restitch that moves a buffer shared with the function.
+CI proves the chain up to the clock tree netlist, the last that its flow
+writes; ``make signoff`` proves it to the final netlist of all three
+configurations.
