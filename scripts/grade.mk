@@ -24,6 +24,12 @@ fast: eco-kit
 
 fast-handoff: fast
 
+# Every testbench run at the grade's clock period, in a build folder of its own
+.PHONY: fast-bench
+fast-bench:
+	$(MAKE) --no-print-directory bench BENCH_PERIOD=+period_ns=$$(python3 -c 'import json; \
+	  print(json.load(open("design_fast.json"))["clocks"][0]["period_ns"])') BENCH_DIR=build/tb_fast
+
 # The grade's chain of equivalence steps, from the RTL to its routed netlist
 fast-equiv: eco-kit
 	$(grade_make) equiv-chain
