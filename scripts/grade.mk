@@ -77,7 +77,8 @@ fast-scripts-bad:
 	@echo "fast-scripts-bad: the area ceiling and the banned-cell check refused their bad inputs"
 
 # The grade's checks for every landing: synthesis and placement on the updated kit, the area ceiling, no
-# banned cell, equivalence of the placed netlist with the RTL and the early sign-off run
+# banned cell, equivalence of the placed netlist with the RTL, the early sign-off run and the testbench at the
+# grade's period
 .PHONY: ci-fast
 ci-fast: eco-kit flow-floorplan
 	$(grade_make) flow-detail flow-equiv
@@ -88,6 +89,7 @@ ci-fast: eco-kit flow-floorplan
 	    $(FAST_FLOW_DIR)/$$stage.def | grep -E 'banned instances|macros where|PASS|FAIL' || exit 1; \
 	done
 	$(MAKE) --no-print-directory fast-scripts-bad FAST_MACRO_REFERENCE=$(FLOW_DIR)/2_floorplan.def
+	$(MAKE) --no-print-directory fast-bench
 	signoff run $(FAST_CONFIG) -j $(SIGNOFF_CORES) --early $(FAST_FLOW_DIR)/5_detail.def --out $(SIGNOFF_OUT)/fast_early
 
 # Time the grade by path class on its sign-off run's parasitics, beside release 1.1's ECO layout from the
