@@ -35,7 +35,18 @@ the function:
 Sign-off of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The release run is recorded in the run record "Release 1.3 sign-off".
+Release 1.3 is commit f20ef77. ``make signoff SIGNOFF_FLAGS=--release`` on
+a clean clone of it, standing beside the specification's locked files (run
+``rel13``, 103 minutes), gave ``SIGNOFF PASS`` for ``pincer_cpr``,
+``pincer_cpr_eco`` and ``pincer_cpr_fast`` under the release bars, proved
+every compare point of every equivalence step (2,037 in each RTL step,
+29,361 in each netlist step), refused the clock tree step's bad input, ran
+every own script with its bad input refused, built release 1.0's views
+from 17f5027 within the run for the abstract comparison, and rebuilt the
+three final DEFs unchanged (89ad4bacb052, 18375a2ad8dd, b5d258278c9e). The
+run record "Release 1.3 sign-off" gives the report lines. The commits
+after f20ef77 add ``make fast-bench``, the testbench at the grade's
+0.888 ns, which CI also runs, and change documents.
 
 Release 1.2
 -----------

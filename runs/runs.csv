@@ -40,3 +40,6 @@ rel12 frozen,release_1_2.rst,sign-off,22.9,0.0,9.8,0,0,6771.1,46772,"make signof
 rel12 ECO,release_1_2.rst,sign-off,12.5,0.0,14.0,0,0,6974.9,48905,"same run; SIGNOFF PASS; DEF equal to eco11; area corrected in release 1.3: the sign-off's cell area, 8813 counted the register files"
 rel12 fast,release_1_2.rst,sign-off,33.5,0.0,9.6,0,0,7002,48917,same run; SIGNOFF PASS for pincer_cpr_fast; DEF equal to run fast (b5d258278c9e)
 equiv13,equivalence_chain.rst,equivalence,,,,,,,,"RTL to placed, placed to clock tree, clock tree to routed and routed to ECO netlist, all three configurations at 2561842: every compare point proven; the clock tree step refused the restitch fault of fast1 (11 differences)"
+rel13 frozen,release_1_3.rst,sign-off,22.9,0.0,9.8,0,0,6771.1,46772,make signoff SIGNOFF_FLAGS=--release on a clean clone of f20ef77 beside the locked files; SIGNOFF PASS; DEF equal to full11; equivalence chain proven
+rel13 ECO,release_1_3.rst,sign-off,12.5,0.0,14.0,0,0,6974.9,48905,same run; SIGNOFF PASS; DEF equal to eco11; routed to ECO netlist proven
+rel13 fast,release_1_3.rst,sign-off,33.5,0.0,9.6,0,0,7002,48917,same run; SIGNOFF PASS; DEF equal to run fast; release 1.0's views built from 17f5027 within the run

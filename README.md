@@ -22,8 +22,9 @@ Three layouts are handed off: the 1.0625 GHz layout on the updated kit (the
 ECO, which chip integration instantiates), its frozen reference on the
 installed kit, and the 1.125 GHz grade, built on the updated kit from
 synthesis. Sign-off figures come from runs `eco11`, `full11` and `fast`;
-the release run `rel12` rebuilt all three layouts byte for byte and gave
-the same figures. The equivalence chain is from run `equiv13`. Figures that
+the release runs `rel12` and `rel13` rebuilt all three layouts byte for
+byte and gave the same figures. The equivalence chain is from runs
+`equiv13` and `rel13`. Figures that
 rest on the register file's typical-only view are estimates.
 
 | Target (specification) | ECO, 1.0625 GHz (`eco11`) | Frozen, 1.0625 GHz (`full11`) | Grade, 1.125 GHz (`fast`) |
@@ -63,14 +64,14 @@ from the committed files.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, about 20 minutes: the sign-off's function checks, the flow through the clock tree with the floorplan and chain checks, equivalence from the RTL to the clock tree netlist (the last that CI writes), the early sign-off run, the own checks, and the grade's synthesis and placement on the updated kit; each own check also refuses a bad input |
+| `make ci` | the test command, about 15 minutes (15 min in run `ci13`): the sign-off's function checks, the flow through the clock tree with the floorplan and chain checks, equivalence from the RTL to the clock tree netlist (the last that CI writes), the early sign-off run, the own checks, and the grade's synthesis and placement on the updated kit and the testbench at its period; each own check also refuses a bad input |
 | `make` | the three layouts to GDS with pictures and hand-off views (`build/handoff`, `build/handoff_eco`, `build/handoff_fast`) |
 | `make signoff` | everything from a clean checkout, then the three whole sign-off runs, the equivalence chains, the own scripts, the view check, the register file clock window and the abstract comparison, each with its bad input; `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make equiv-chain`, `make fast-equiv` | the equivalence chain of the 1.0625 GHz layouts and of the grade |
 | `make fast` | the 1.125 GHz grade alone (`make GRADE=fast <stage>` for one stage) |
 | `make handoff-check` | reads the hand-off sets back as a top level would |
 | `make timing-classes`, `make fast-timing-classes` | slack by path class and hold buffers, from the sign-off runs' parasitics |
-| `make bench` | every testbench run in Verilator and in the simulator |
+| `make bench`, `make fast-bench` | every testbench run in Verilator and in the simulator, at 0.941 ns and at the grade's 0.888 ns |
 
 CI leaves routing, the grade's clock tree, the views and the whole sign-off
 to `make signoff`.
@@ -86,9 +87,13 @@ to `make signoff`.
 
 ## Status
 
-Release 1.2 (commit 2991d52) is signed off under the release bars on a
-clean clone beside the specification's locked files (run `rel12`):
-`SIGNOFF PASS` for `pincer_cpr`, `pincer_cpr_eco` and `pincer_cpr_fast`.
+Release 1.3 (commit f20ef77) is signed off under the release bars on a
+clean clone beside the specification's locked files (run `rel13`, see
+`runs/release_1_3.rst`): `SIGNOFF PASS` for `pincer_cpr`,
+`pincer_cpr_eco` and `pincer_cpr_fast`, every equivalence step proven,
+every own script passing with its bad input refused, and the three final
+DEFs unchanged since release 1.2 (89ad4bacb052, 18375a2ad8dd,
+b5d258278c9e). The figures above come from that commit's layouts.
 The RTL is frozen at commit 0060539, the outline at 151.85 x 117.99 um.
 
 Closed: specification, reference model, RTL, testbench (all mutants
@@ -110,5 +115,3 @@ Open, each for the reason given:
   random cycles. The equivalence chain proves every compare point of every
   netlist, those products included, from the RTL to the last netlist.
 - No top-level flow has read the views; the view check stands in for it.
-- `make bench` runs at 0.941 ns only; the grade's bench runs at 0.888 ns
-  come from its sign-off.
