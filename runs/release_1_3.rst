@@ -90,4 +90,6 @@ input refused, in the same ``make signoff``:
 
 CI (``.ci/run`` with an empty home) passed on a clean clone of 2561842,
 whose code equals f20ef77's, in 15 minutes (run ``ci13``), with the
-equivalence of its last netlist and the bad input.
+equivalence of its last netlist and the bad input, and again on a clean
+clone of 4cb61b3, with ``make fast-bench`` added, in 16 minutes (run
+``ci13b``).
