@@ -46,7 +46,10 @@ from 17f5027 within the run for the abstract comparison, and rebuilt the
 three final DEFs unchanged (89ad4bacb052, 18375a2ad8dd, b5d258278c9e). The
 run record "Release 1.3 sign-off" gives the report lines. The commits
 after f20ef77 add ``make fast-bench``, the testbench at the grade's
-0.888 ns, which CI also runs, and change documents.
+0.888 ns, which CI also runs, and change documents. Among those, the
+targets tables here and in the README mark each figure that rests on the
+register file's typical-only view as an estimate (run record "Release 1.3
+sign-off", section "Figures on the register file's view").
 
 Release 1.2
 -----------
@@ -79,7 +82,11 @@ Targets of release 1.2
 
 The grade's figures come from its sign-off run ``fast``, its own scripts
 and ``make fast-timing-classes`` on that run's parasitics; release 1.1's
-from run ``eco11``.
+from run ``eco11``. A figure marked *(estimate)* rests on the register
+file's typical-only view. The timing rows were read in the sign-off
+reports of run ``rel13``, which rebuilt both layouts: no worst setup or
+hold path passes a register-file pin (run record "Release 1.3 sign-off",
+section "Figures on the register file's view").
 
 .. list-table::
    :header-rows: 1
@@ -101,9 +108,9 @@ from run ``eco11``.
      - met
      - met; shift setup +605.4 ps
    * - Static IR drop per rail
-     - 0.99% VDD, 0.89% VSS (against 2%)
+     - 0.99% VDD, 0.89% VSS (against 2%) *(estimate)*
      - at most 1%
-     - 0.75% VDD, 0.83% VSS
+     - 0.75% VDD, 0.83% VSS *(estimate)*
    * - SLVT share; banned instances
      - 12.5%; 0 after the ECO
      - at most 28%; 0, none ever placed
@@ -121,9 +128,9 @@ from run ``eco11``.
      - at most 920
      - 683
    * - Register-file windows; scan chains
+     - pass (window *(estimate)*)
      - pass
-     - pass
-     - pass; pass
+     - pass *(estimate)*; pass
    * - Clock skew and slew
      - 16.1 ps, 33.0 ps
      - within the sign-off's bars
@@ -133,9 +140,9 @@ from run ``eco11``.
      - 4.0; 34; 19 cycles, at most 24
      - 4.0; 34; 19 cycles by the specification's count (10 to 13 in the bench runs)
    * - Cells; standard-cell power at TT; supply to plan per block
-     - 48,905; 32.6 mW; about 59 mW
+     - 48,905; 32.6 mW; about 59 mW *(estimate)*
      - reported
-     - 48,917; 34.2 mW; about 63 mW
+     - 48,917; 34.2 mW; about 63 mW *(estimate)*
    * - Release 1.1's final DEFs
      - 89ad4bacb052, 18375a2ad8dd
      - unchanged
@@ -205,8 +212,13 @@ Targets of release 1.1
 
 The hold buffer, class and SLVT figures come from ``make timing-classes``
 on the own parasitics of runs ``full11`` (frozen) and ``eco11`` (ECO), and
-those of release 1.0 from runs ``full3`` and ``eco2``. Figures that rest
-on the register file's typical-only view are estimates.
+those of release 1.0 from runs ``full3`` and ``eco2``. A figure marked
+*(estimate)* rests on the register file's typical-only view. The setup and
+hold rows were decided from the sign-off reports of run ``rel13`` for
+release 1.1's layouts and from the class table of the run record "Closing
+timing record by path class" for release 1.0's: in every case the worst
+path is register to register or a crossing's maximum delay (run record
+"Release 1.3 sign-off", section "Figures on the register file's view").
 
 .. list-table::
    :header-rows: 1
@@ -233,12 +245,12 @@ on the register file's typical-only view are estimates.
      - +12.5 ps (+22.9 ps)
    * - Register-file read, setup at SS
      - reported
-     - +68.0 ps (+89.3 ps)
-     - +147.8 ps (+157.0 ps)
+     - +68.0 ps (+89.3 ps) *(estimate)*
+     - +147.8 ps (+157.0 ps) *(estimate)*
    * - Register-file inputs, setup at SS
      - at least 0
-     - +176.8 ps (+205.8 ps)
-     - +207.8 ps (+232.1 ps)
+     - +176.8 ps (+205.8 ps) *(estimate)*
+     - +207.8 ps (+232.1 ps) *(estimate)*
    * - SLVT instances and share
      - no more than 1.0's, at most 28%
      - 4,764, 9.3% (6,118, 12.5%)
@@ -261,8 +273,8 @@ on the register file's typical-only view are estimates.
      - +38.3 ps, +14.0 ps (+25.5 ps, +9.8 ps)
    * - Static IR drop
      - at most 2% per rail
-     - 0.99% (0.99%)
-     - 0.99% (0.99%)
+     - 0.99% (0.99%) *(estimate)*
+     - 0.99% (0.99%) *(estimate)*
    * - Abstract against release 1.0
      - unchanged
      -
@@ -374,8 +386,13 @@ Targets of release 1.0
 
 The figures come from the sign-off runs ``full3`` (frozen) and ``eco2``
 (ECO); run ``rel1`` rebuilt both layouts byte for byte and gave every
-figure again. Figures that rest on the register file's typical-only view
-are estimates.
+figure again. A figure marked *(estimate)* rests on the register file's
+typical-only view. The setup, hold and skew rows were decided from the
+class table of the run record "Closing timing record by path class":
+every worst class is register to register or a crossing's maximum delay,
+and the skew is smaller than the register files' offset from the
+registers given there (run record "Release 1.3 sign-off", section "Figures
+on the register file's view").
 
 .. list-table::
    :header-rows: 1
@@ -426,16 +443,16 @@ are estimates.
      - 9.3%
    * - Static IR drop
      - at most 2% per rail
-     - 0.99% VDD, 0.89% VSS
-     - 0.99% VDD, 0.89% VSS
+     - 0.99% VDD, 0.89% VSS *(estimate)*
+     - 0.99% VDD, 0.89% VSS *(estimate)*
    * - Power at TT (workload), standard cells
      - estimate only
      - 31.6 mW
      - 32.5 mW
    * - Power at TT, with the register files as the sign-off loads them
      - estimate only
-     - 159.5 mW
-     - 160.3 mW
+     - 159.5 mW *(estimate)*
+     - 160.3 mW *(estimate)*
    * - DRC, LVS, routing
      - clean
      - clean

@@ -7,9 +7,9 @@ the run record "The 1.125 GHz grade"), and keeps release 1.1's two
 configurations as released. The commits after 2991d52 change documents
 only.
 
-The release run stood as the specification asks: a folder holding a clean
-clone of 2991d52 and a link named ``shared`` to the specification's locked
-files, so that the lock check was judged. In the clone, ``make signoff
+The release run stood as the specification asks: a clean clone of
+2991d52 standing beside the specification's locked files, so that
+``signoff lock`` judged them. In the clone, ``make signoff
 SIGNOFF_FLAGS=--release RELEASE_1_0_DIR=...`` (run ``rel12``) rebuilt all
 three layouts from the RTL, gave the three verdicts under the release bars
 and ran every own script. ``RELEASE_1_0_DIR`` named an existing clean

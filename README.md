@@ -24,8 +24,12 @@ installed kit, and the 1.125 GHz grade, built on the updated kit from
 synthesis. Sign-off figures come from runs `eco11`, `full11` and `fast`;
 the release runs `rel12` and `rel13` rebuilt all three layouts byte for
 byte and gave the same figures. The equivalence chain is from runs
-`equiv13` and `rel13`. Figures that
-rest on the register file's typical-only view are estimates.
+`equiv13` and `rel13`. A figure marked *(estimate)* rests on the register
+file's typical-only view; the setup, hold, shift, port budget, skew and
+slew rows were read in run `rel13`'s sign-off reports for all three
+layouts, where no worst path passes a register-file pin and the worst
+skew and slew pins are registers, so they stand unmarked (run record
+"Release 1.3 sign-off", section "Figures on the register file's view").
 
 | Target (specification) | ECO, 1.0625 GHz (`eco11`) | Frozen, 1.0625 GHz (`full11`) | Grade, 1.125 GHz (`fast`) |
 |---|---|---|---|
@@ -34,7 +38,7 @@ rest on the register file's typical-only view are estimates.
 | Setup slack in scan shift at SS: >= 0 | +587.1 ps | +593.5 ps | +605.4 ps |
 | Port budgets (376 ps in, 424 ps out, AHB 1.25 ns) | met | met | met |
 | Port register skew at SS; clock slew at TT: within the sign-off's bars | 10.9 ps; 33.0 ps | 11.3 ps; 32.3 ps | 12.0 ps; 41.6 ps |
-| Static IR drop per rail: at most 2% (grade: 1%) | 0.99% VDD, 0.89% VSS | 0.99%, 0.89% | 0.75%, 0.83% |
+| Static IR drop per rail: at most 2% (grade: 1%) | 0.99% VDD, 0.89% VSS *(estimate, upper bound)* | 0.99%, 0.89% *(estimate, upper bound)* | 0.75%, 0.83% *(estimate, upper bound)* |
 | Die area: at most 17,920 um2 | 17,917 um2 | 17,917 um2 | 17,917 um2 |
 | Utilization at the floorplan: 52 +/- 2% | 52.0% | 52.0% | 53.4% |
 | Abstract: equal to release 1.0's | equal | equal | equal |
@@ -88,8 +92,8 @@ to `make signoff`.
 ## Status
 
 Release 1.3 (commit f20ef77) is signed off under the release bars on a
-clean clone beside the specification's locked files (run `rel13`, see
-`runs/release_1_3.rst`): `SIGNOFF PASS` for `pincer_cpr`,
+clean clone beside the specification's locked files (run `rel13`, see the
+run record "Release 1.3 sign-off"): `SIGNOFF PASS` for `pincer_cpr`,
 `pincer_cpr_eco` and `pincer_cpr_fast`, every equivalence step proven,
 every own script passing with its bad input refused, and the three final
 DEFs unchanged since release 1.2 (89ad4bacb052, 18375a2ad8dd,
