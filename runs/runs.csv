@@ -44,3 +44,4 @@ rel13 frozen,release_1_3.rst,sign-off,22.9,0.0,9.8,0,0,6771.1,46772,make signoff
 rel13 ECO,release_1_3.rst,sign-off,12.5,0.0,14.0,0,0,6974.9,48905,same run; SIGNOFF PASS; DEF equal to eco11; routed to ECO netlist proven
 rel13 fast,release_1_3.rst,sign-off,33.5,0.0,9.6,0,0,7002,48917,same run; SIGNOFF PASS; DEF equal to run fast; release 1.0's views built from 17f5027 within the run
 ci13b,release_1_3.rst,CI,,,,,,,,".ci/run with an empty home on a clean clone of 4cb61b3: every check passed in 16 min, the clock tree netlist proven and the testbench at 0.888 ns included"
+ci20,release_1_3.rst,CI,,,,,,,,".ci/run with an empty home on a clean clone of 65ba750 (estimates marked in the targets tables, documents only): every check passed in 16.5 min"
