@@ -366,7 +366,8 @@ latencies.
 ``rst_n`` is asynchronous and must stay low for at least 16 ``clk`` and 4
 ``hclk`` cycles. ``hresetn`` must be deasserted in step with ``hclk`` and
 stay low for at least 4 ``hclk`` cycles. The block accepts samples again
-at most 24 ``clk`` cycles after ``rst_n`` rises, at most 18 cycles by the
+at most 24 ``clk`` cycles after the later of ``rst_n`` and ``hresetn``
+rising, at most 18 cycles by the
 specification's count in the 1.0625 GHz grade and 19 in the 1.125 GHz
 grade.
 

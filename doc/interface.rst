@@ -94,16 +94,23 @@ Sample stream
 
 There is no backpressure. A block on ``in_sample`` with ``in_valid`` high is
 taken in every cycle in which the core is out of its internal reset, and
-ignored while it is in reset. Gaps of any length are allowed and change
+ignored while it is in reset. A block accepted in the cycle in which
+``rst_n`` falls still advances the core, so ``out_valid`` can be high in
+the cycle after the first ``clk`` edge that follows the fall, with the
+stream's next output block. The fall reaches the core's run flag without
+synchronization, so a fall just before that edge can let one more block
+leave; ``out_valid`` is low from the third ``clk`` edge after the fall at
+the latest, and from the second when the fall meets the flag's setup time.
+Gaps of any length are allowed and change
 nothing but the time at which results appear, because the whole datapath
 advances only at an accepted block. Block ``c`` (counted from the first one
-accepted after reset) leaves in the cycle after block ``c+32`` is accepted,
-with ``out_valid`` high for that one cycle. To flush the last blocks, send
-33 more.
+accepted after reset) leaves in the cycle after block ``c+32`` (``c+33`` for
+``PHASES`` above 16) is accepted, with ``out_valid`` high for that one cycle.
+To flush the last blocks, send 33 more (34 for ``PHASES`` above 16).
 
-After ``rst_n`` rises, the first block is accepted at most 24 ``clk``
-cycles later, once the core has captured its configuration. Any block
-present in that first cycle is accepted.
+The first block is accepted at most 24 ``clk`` cycles after the later of
+``rst_n`` and ``hresetn`` rising, once the core has captured its
+configuration. Any block present in that first cycle is accepted.
 
 Register map
 ------------
@@ -161,7 +168,9 @@ as zero and are ignored on write.
      - RO
      - live
      - 0 ``core_ready``: the core is out of its internal reset;
-       1 ``cfg_busy``: a configuration transfer is running or pending
+       1 ``cfg_busy``: a configuration transfer is running or pending; reads
+       1 from the data phase of a configuration or ``SLIP_CLEAR`` write, and
+       while ``core_ready`` is 0
    * - 0x020
      - ``INFO``
      - RO
@@ -191,7 +200,7 @@ Responses
    * - address above 0x020, ``haddr[1:0]`` not zero, or ``hsize`` other
      - two-cycle ERROR, nothing changes
    * - read of ``FREQ_WORD`` or ``SLIP_COUNT``, or a write of
-       ``SLIP_CLEAR``, while the core is in reset
+       ``SLIP_CLEAR``, while ``core_ready`` reads 0
      - two-cycle ERROR, nothing changes
    * - ``htrans`` IDLE or BUSY, ``hsel`` low, or ``hready`` low
      - no transfer; OKAY with no wait state in the next cycle
@@ -205,7 +214,10 @@ previous value. A transfer whose address phase is in the first cycle
 after ``hresetn`` rises is served normally.
 
 A status read counts as waiting for the core. If the core enters reset
-while a status read waits, the read ends with ERROR.
+while a status read waits, the read ends with ERROR. ``core_ready`` falls
+within 3 ``hclk`` cycles of ``rst_n`` falling. Until then a status read may
+end with OKAY and a value from before the reset, and a ``SLIP_CLEAR`` gets
+OKAY and is superseded by the reset's own clear.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -218,7 +230,9 @@ Where requests meet
    * - configuration write while a transfer runs
      - the register updates at once; one more transfer starts when the
        running one is acknowledged and carries every write made meanwhile.
-       The core never sees a mixture of old and new values.
+       Each capture is whole. Because the loop filter reads the gains one
+       block before ``f_init`` and ``loop_en``, one block's word can join the
+       old gains with the new ``f_init``.
    * - back-to-back writes of several configuration registers
      - as above; the core ends on the last written values
    * - ``SLIP_CLEAR`` write
@@ -229,14 +243,19 @@ Where requests meet
    * - status read after a configuration write or ``SLIP_CLEAR``
      - the read waits until that transfer and any pending one are
        acknowledged, so it sees their effect
-   * - status read while the core is in reset, or the core enters reset
+   * - status read while ``core_ready`` reads 0, or the core enters reset
        during the wait
-     - ERROR
+     - ERROR (see Responses for the first cycles of a core reset)
    * - configuration write while the core is in reset
-     - OKAY; the core captures the new values when it leaves reset
+     - OKAY. A write completed while ``rst_n`` is low is captured before
+       block 0. A later one may reach the core after block 0, by the next
+       transfer.
    * - ``hresetn`` during a transfer
      - the core keeps the complete old configuration until the reset values
-       arrive by a transfer that starts after ``hresetn`` rises
+       arrive by a transfer that starts after ``hresetn`` rises; a status
+       read waits for that transfer. ``hresetn`` drops a ``SLIP_CLEAR``
+       whose transfer has not reached the core, and the count keeps its
+       value.
    * - ``rst_n`` during a transfer
      - the hclk side drops the transfer and starts a new one, with the
        current registers, once the core leaves reset

@@ -54,7 +54,8 @@ datapath, pipeline registers and memories included, advances only at an
 accepted block, so a gap in ``in_valid`` stalls every stage and the output
 depends only on the sequence of accepted blocks and the configuration. The
 last blocks leave the pipeline only when later blocks arrive: block ``c``
-appears at the outputs in the cycle after block ``c+32`` is accepted.
+appears at the outputs in the cycle after block ``c+32`` (``c+33`` for
+``PHASES`` above 16) is accepted.
 
 Samples before block 0 read as zero. The filter's even taps are zero, so
 samples 2, 6, 10 and 14 of every block are never used, and those bits of
@@ -217,7 +218,8 @@ needs about 15,000 blocks to come within 500 units. With ``Ki = 512`` it
 settles within 300 blocks, which is what the pull-in tests use.
 
 Before the first word arrives from the loop filter, ``F`` follows the
-captured ``f_init``.
+captured ``f_init``. Until then block ``b`` is mixed with the ``f_init``
+that the core holds when block ``b+3`` is accepted.
 
 Derotation
 ~~~~~~~~~~
@@ -574,7 +576,12 @@ is never reset while it shifts.
 Core reset alone (``rst_n``)
    Clears the pipeline valids, the NCO accumulator, the loop filter, the
    unwrap, the sums and fill counts, the ring pointer, the input history and
-   the slip count. The sample stream is ignored and ``out_valid`` is low. The
+   the slip count. The sample stream is ignored and ``out_valid`` is low,
+   except that a block accepted in the cycle in which ``rst_n`` falls still
+   advances the core: ``out_valid`` can be high in the cycle after the first
+   ``clk`` edge that follows the fall, with the next output block, and is
+   low from the third edge at the latest (the second when the fall meets
+   the run flag's setup time). The
    core then stays in its internal reset, accepting no block, until it has
    captured a fresh configuration from the hclk domain. The hclk domain sees
    the core reset through a synchronizer, drops its side of the handshake,
@@ -589,7 +596,9 @@ Fabric reset alone (``hresetn``)
    transfer that starts when ``hresetn`` rises. The shadow register is not reset and
    loads only when a transfer starts, so the core captures either the whole
    old or the whole new configuration, never a mixture. The core's status
-   holding register is likewise not reset.
+   holding register is likewise not reset. ``hresetn`` drops a
+   ``SLIP_CLEAR`` whose transfer has not reached the core, and the count
+   keeps its value.
 
 Minimum lengths, derived from the synchronizer depths and the handshake:
 
@@ -615,8 +624,10 @@ From ``rst_n`` rising to the first accepted block takes at most 3 ``clk``
 cycles through the synchronizer, 3 ``hclk`` cycles for the hclk side to see
 it, 1 ``hclk`` cycle to load the shadow, 3 ``clk`` cycles through the
 request synchronizer and 1 to capture: 7 ``clk`` and 4 ``hclk`` cycles, 16.6
-ns, which is 18 ``clk`` cycles. The specification's bound is 24 ``clk``
-cycles with ``hclk`` at 400 MHz. A block present in the first cycle after
+ns, which is 18 ``clk`` cycles. When ``hresetn`` rises later, the
+hclk side starts the transfer in its first cycle after the rise, which
+leaves 1 ``hclk`` and 4 ``clk`` cycles. The specification's bound is 24
+``clk`` cycles from the later of the two rises, with ``hclk`` at 400 MHz. A block present in the first cycle after
 the internal reset ends is accepted and is block 0.
 
 Configuration and status crossings
