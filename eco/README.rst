@@ -38,14 +38,19 @@ The updated kit
      - extraction in the ECO stage, the hand-off and the sign-off
 
 The banned cells are found in the SLVT Liberty files, not listed by hand.
-Cells whose outputs compute the same truth table over their inputs form one
-function (latches and clock gates are grouped by their enable, data and
-output), and the drive is read from the name (``xp33`` is 0.33, ``x1p5`` is
-1.5). Every flip-flop is banned, and in each other function the cells of the
-smallest drive. Fill, taps and decap cells have no function and stay. The
-update bans 102 cells, and the frozen layout holds 3635 instances of 23 of
-them (most are ``FAx1``, ``MAJx2``, ``AO32x1``, ``AO21x1``, ``AND2x2`` and
-``OR2x2``). No flip-flop of the frozen layout is SLVT.
+A cell is its name without the drive, the letters after the drive kept:
+``BUFx2`` to ``BUFx24`` are drives of the cell ``BUFx*``, ``BUFx4f`` to
+``BUFx16f`` of ``BUFx*f``, ``ICGx2p67DC`` to ``ICGx8DC`` of ``ICGx*DC``, and
+the drive is read from the name (``xp33`` is 0.33, ``x1p5`` is 1.5). Every
+flip-flop is banned, and of each other cell its smallest drive, even where
+another cell computes the same function (``BUFx2`` beside the hold buffers
+``HB1xp67`` to ``HB4xp67``, ``CKINVDCx5p33`` beside the ``INV`` drives,
+``ICGx2p67DC`` beside the ``ICG`` drives). The script stops if the drives of
+one cell compute different functions. Fill, taps and decap cells have no
+function and stay. The update bans 106 drives of 96 cells, and the frozen
+layout holds 3229 instances of 25 of them (most are ``FAx1``, ``MAJx2``,
+``OR2x2``, ``AND2x2``, ``AO21x1`` and ``AO32x1``; 57 are ``BUFx2`` and 3
+``BUFx4f``). No flip-flop of the frozen layout is SLVT.
 
 The ECO stage
 -------------

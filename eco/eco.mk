@@ -33,14 +33,25 @@ $(ECO_DIR)/gds.sha256: $(ECO_DIR)/9_eco.sha256 flow/gds_merge.py FORCE
 eco-handoff: $(ECO_DIR)/gds.sha256
 	$(call write_handoff,$(ECO_FINAL).odb,$(ECO_FINAL).gds,$(ECO_FINAL).v,$(ECO_HANDOFF_DIR),$(ECO_DIR)/logs,$(ECO_KIT_DIR))
 
+ECO_BAD_DIR ?= build/eco_bad
+
 # No banned instance, macros in their frozen places, and the changed share
-# The check must also reject the frozen layout, which holds banned instances.
+# The check must also reject the frozen layout, which holds banned instances, and a copy of the ECO layout with
+# one BUFx2 made SLVT, the smallest drive of the BUF cell.
 eco-check: $(ECO_DIR)/9_eco.sha256
 	python3 eco/check_eco.py --banned $(ECO_KIT_DIR)/banned_cells.txt --frozen $(FLOW_DIR)/final/$(TOP).def $(ECO_FINAL).def
 	python3 scripts/check_slvt.py $(ECO_FINAL).def
 	! python3 eco/check_eco.py --banned $(ECO_KIT_DIR)/banned_cells.txt --frozen $(FLOW_DIR)/final/$(TOP).def \
 	  $(FLOW_DIR)/final/$(TOP).def > /dev/null
-	@echo "eco-check: the ECO layout passed and the frozen layout was rejected"
+	rm -rf $(ECO_BAD_DIR) && mkdir -p $(ECO_BAD_DIR)
+	python3 tests/cases/eco_bad/swap_master.py --cell BUFx2 --to BUFx2_ASAP7_75t_SL $(ECO_FINAL).def \
+	  $(ECO_BAD_DIR)/bufx2_slvt.def
+	! python3 eco/check_eco.py --banned $(ECO_KIT_DIR)/banned_cells.txt --frozen $(FLOW_DIR)/final/$(TOP).def \
+	  $(ECO_BAD_DIR)/bufx2_slvt.def > $(ECO_BAD_DIR)/bufx2_slvt.log
+	grep 'check_eco: 1 banned instances' $(ECO_BAD_DIR)/bufx2_slvt.log
+	grep 'check_eco: .* BUFx2_ASAP7_75t_SL' $(ECO_BAD_DIR)/bufx2_slvt.log
+	rm -f $(ECO_BAD_DIR)/bufx2_slvt.def
+	@echo "eco-check: the ECO layout passed, and the frozen layout and the ECO layout with a BUFx2 made SLVT were rejected"
 
 # Equivalence of the ECO netlist with the frozen routed netlist, the last step of the ECO layout's chain
 equiv-eco: $(ECO_DIR)/9_eco.sha256

@@ -160,32 +160,53 @@ def function_key(body):
     return ("logic", len(inputs), tuple(sorted(tables)))
 
 
+def cell_of(name):
+    """The cell that a name belongs to: the name without its drive, the letters after the drive kept.
+
+    BUFx2 and BUFx24 are drives of BUFx*, BUFx4f of BUFx*f, ICGx2p67DC of ICGx*DC and HB1xp67 of HB1x*.
+    """
+    base = re.sub(r"_ASAP7_75t_\w+$", "", name)
+    match = re.search(r"x(p?\d+(?:p\d+)?)([A-Za-z]*)$", base)
+    if match is None:
+        return None
+    return base[:match.start()] + "x*" + match[2]
+
+
 def banned_cells(lib_dir):
-    """Every SLVT flip-flop, and the smallest drive of each SLVT function."""
-    groups = {}
+    """Every SLVT flip-flop, and the smallest drive of each SLVT cell.
+
+    A cell is a name without its drive, so that no other cell of the same function can hide a smallest drive.
+    Every drive of one cell must compute one function.
+    """
+    cells, functions = {}, {}
     for group in GROUPS:
         text = read_text(lib_dir / ("asap7sc7p5t_" + group.format(vt="SLVT", corner="SS")))
         for name, start, end in cell_spans(text):
             key = function_key(text[start:end])
             if key is None:
                 continue
-            groups.setdefault(key, []).append(name)
+            cell = cell_of(name)
+            if cell is None:
+                raise SystemExit(f"kit_update: no drive in the name {name}")
+            cells.setdefault(cell, []).append(name)
+            functions.setdefault(cell, set()).add(key)
+    mixed = sorted(cell for cell, keys in functions.items() if len(keys) > 1)
+    if mixed:
+        raise SystemExit(f"kit_update: drives of one cell compute different functions: {mixed}")
     banned = {}
-    for key, names in groups.items():
-        if key[0] == "flip-flop":
+    for cell, names in cells.items():
+        if functions[cell] == {("flip-flop",)}:
             for name in names:
                 banned[name] = "flip-flop"
             continue
         drives = {name: drive_of(name) for name in names}
-        unknown = [name for name, drive in drives.items() if drive is None]
-        if unknown:
-            raise SystemExit(f"kit_update: no drive in the names {unknown}")
         smallest = min(drives.values())
         for name, drive in drives.items():
             if drive == smallest:
-                others = sorted(other for other in names if other != name)
-                banned[name] = "smallest drive" + (f" of {', '.join(others)}" if others else ", no other drive")
-    return groups, banned
+                others = sorted((other for other in names if other != name), key=drives.get)
+                banned[name] = f"smallest drive of {cell}" + (f", beside {', '.join(others)}" if others else
+                                                             ", its only drive")
+    return cells, banned
 
 
 def mark_dont_use(text, banned):
@@ -272,8 +293,8 @@ def main():
     (out / "lib").mkdir(parents=True, exist_ok=True)
 
     # Find the banned cells
-    groups, banned = banned_cells(lib_dir)
-    print(f"kit_update: {len(groups)} SLVT functions, {len(banned)} cells banned")
+    cells, banned = banned_cells(lib_dir)
+    print(f"kit_update: {len(cells)} SLVT cells, {len(banned)} drives banned")
     (out / "banned_cells.txt").write_text("".join(f"{name}\n" for name in sorted(banned)))
     with open(out / "banned_cells.rpt", "w") as report:
         for name in sorted(banned):
