@@ -340,14 +340,14 @@ every model with this table.
      - 41
    * - 1.125 GHz
      - ``clk``
-     - 169
-     - 128
-     - 105
+     - 156
+     - 118
+     - 98
    * - 1.125 GHz
      - ``hclk``
-     - 90
-     - 67
-     - 54
+     - 86
+     - 64
+     - 51
 
 The earliest ``clk`` pin in the models is a register file's clock pin
 (111 ps at SS in the frozen set), because the register files are clocked
