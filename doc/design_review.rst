@@ -394,3 +394,40 @@ pictures and release run). Release 1.3 changes no layout.
      - minor
      - the release run builds release 1.0's views from 17f5027 within the run
      - run ``rel13``
+
+Release 1.4
+-----------
+
+Row K1 comes from holding the kit-update script against the
+requirement's ban, rows D9 to D11 from holding the interface page and the
+specification against the design's behaviour at its ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - the ban list grouped cells by truth table, so ``BUFx2``, ``CKINVDCx5p33`` and ``ICGx2p67DC`` (SLVT) stayed usable beside a weaker cell of the same function; the ECO layout held 287 ``BUFx2`` and one ``BUFx4f``, the grade 46 and 2
+     - serious
+     - a cell is its name without the drive, and its smallest drive is banned (106 drives); the ECO and the grade rebuilt on the list
+     - ``make eco-check`` refuses the ECO layout with one ``BUFx2`` made SLVT (accepted under the old list); run ``rel14`` (run record "Release 1.4 sign-off")
+   * - D9
+     - ``out_valid`` can be high in the cycle after a core reset's fall, which the interface page and the specification denied
+     - minor
+     - both state the bound (low from the third ``clk`` edge after the fall at the latest)
+     - the documents themselves; no test holds the bound
+   * - D10
+     - the latency and flush count on the interface page were those of ``PHASES`` up to 16 only, and the 24-cycle release bound was counted from ``rst_n`` alone
+     - minor
+     - ``c+33`` and 34 blocks for ``PHASES`` above 16; the bound counts from the later of the two resets
+     - the documents themselves
+   * - D11
+     - outcomes where requests meet around resets were left open (``f_init`` before the first word, ``cfg_busy``, status reads and ``SLIP_CLEAR`` near a reset's edges, writes around the core's release, a word joining old gains with a new ``f_init``)
+     - minor
+     - each stated in its table row or sentence
+     - the documents themselves

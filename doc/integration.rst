@@ -4,8 +4,8 @@ Pincer-CPR integration notes
 Pincer-CPR is delivered as a hard block, ``pincer_cpr``, of 151.85 x 117.99
 um in ASAP7. The chip holds sixteen copies, one per subcarrier and
 polarization. This page tells you what the block needs from the top level
-and what its views contain, as of release 1.1 (commit eabbe37) for the
-1.0625 GHz grade and release 1.2 (commit 2991d52) for the 1.125 GHz grade.
+and what its views contain, as of release 1.4 (commit 97dbf52) for both
+grades.
 Ports and registers are described in the Pincer-CPR interface page, and the
 release notes say what changed in each release and what a top level must
 reload.
@@ -41,7 +41,10 @@ the updated kit (see Kit update ECO). ``make`` writes them into
      - every file above with its size and SHA-256, the commit that built
        it, and the kit (installed, or updated by ``eco/kit_update.py``)
        with the sums of its technology LEF, RC settings, extraction rules
-       and banned-cell list
+       and banned-cell list. The updated kit bans 106 drives (every SLVT
+       flip-flop and the smallest drive of each SLVT cell); the ECO set
+       and the 1.125 GHz set hold none of them, the frozen set, on the
+       installed kit, 3,229 instances
 
 The kit has one set of extraction rules, so the three SPEF files hold the
 same wiring and differ only in their headers.
@@ -74,9 +77,9 @@ crossing and ``rst_n`` bounds at 888 ps, and every other budget as the
 1.0625 GHz grade. The IF sample and symbol port budgets stay 376 ps and
 424 ps, so the block's own share of those paths falls to 512 ps and
 464 ps. The view check reads this set back against the grade's own
-sign-off run (``fast``) with the same tolerances, which rest on the same
-sources: its largest differences were 10.8 ps in setup at SS
-(``out_valid``) and 6.4 ps in hold at FF (``in_sample[36]``).
+sign-off run (``fast14``) with the same tolerances, which rest on the same
+sources: its largest differences were 10.0 ps in setup at SS and 4.8 ps
+in hold at FF (both at ``scan_out[0]``, run ``rel14``).
 
 View check
 ----------
@@ -214,9 +217,9 @@ in hold.
      - 11.8 (``scan_out[6]``)
      - 8.2 (``hwdata[12]``)
 
-Release 1.1's sets differ by at most 14.4 ps in setup (``out_valid``,
-ECO set) and 8.5 ps in hold (``hwdata[2]``, ECO set), against the sign-off
-runs ``full11`` and ``eco11``.
+Release 1.4's sets differ by at most 14.4 ps in setup and 6.5 ps in hold
+(both at ``out_valid``, ECO set; the frozen set 13.0 and 6.0 ps), against
+the sign-off runs ``full11`` and ``eco14`` (run ``rel14``).
 The bounds of extraction, pairing and delay calculation were measured on
 release 1.0's layouts, and new wires or a new clock tree can move them.
 
@@ -281,11 +284,11 @@ about 31.6 + 27 = 59 mW per block, and use the sign-off's 160 mW only as an
 upper bound.
 
 At 1.125 GHz every current rises with the clock. The grade's standard cells
-draw 34.2 mW at TT on the workload (sign-off run ``fast``: clock tree
-4.3 mW, registers 14.4 mW, logic 15.5 mW), so plan about 34.2 + 18 x 1.6
+draw 34.0 mW at TT on the workload (sign-off run ``fast14``: clock tree
+4.3 mW, registers 14.3 mW, logic 15.4 mW), so plan about 34.0 + 18 x 1.6
 = 63 mW per block for the grade. Its sign-off loads each register file with
 its typical view's power scaled to the clock plus the specification's
-1.6 mW and gives 169.9 mW, again an upper bound. With that load the grade
+1.6 mW and gives 169.7 mW, again an upper bound. With that load the grade
 drops 0.75% on VDD (at lane[9]'s bank) and 0.83% on VSS (at symbol delay
 memory 0) within the block, under its 1% share, so the top level keeps
 1% for its own grid in both grades. The grade's grid differs from the
@@ -357,7 +360,9 @@ the mean clock arrival at the registers that meet the ports, with the
 port's own driving cell. The view check's flat sessions measured that mean
 at 221 ps (SS) and 128 ps (FF) on ``clk``, and 103 and 56 ps on ``hclk``,
 in the frozen set, and at 226, 131, 105 and 57 ps in the ECO set (sign-off
-runs ``full11`` and ``eco11``). TT was not measured. The mean on ``clk``
+runs ``full11`` and ``eco14``, where the sign-off's port register check
+gives the same means). In the 1.125 GHz set that check gives 219, 128, 120
+and 66 ps (run ``fast14``). TT was not measured. The mean on ``clk``
 lies 23 ps later at SS than in release 1.0 (198 ps), since the sized clock
 gate loads the clock port and the registers behind it moved about 9 ps at
 FF. A top level that balances its own tree to the block must add these

@@ -1,6 +1,122 @@
 Pincer-CPR release notes
 ========================
 
+Release 1.4
+-----------
+
+Release 1.4 corrects the updated kit's list of banned cells and takes the
+two layouts on that kit to it. The requirement bans every SLVT flip-flop
+and the smallest drive of every SLVT cell. The list banned the smallest
+drive of each group of cells that compute one truth table, so where two
+cells share a function only the weaker one's smallest drive was banned, and
+``BUFx2``, ``CKINVDCx5p33`` and ``ICGx2p67DC`` (SLVT) stayed usable. A cell
+is now its name without the drive, the letters after the drive kept, which
+also bans ``BUFx4f``, the smallest of the ``BUFx*f`` buffers. The list
+grows from 102 to 106 drives.
+
+* The ECO layout held 288 instances of the new drives (287 ``BUFx2`` that
+  the ECO's own repair had added, one ``BUFx4f``), the grade 48 (46 and 2);
+  neither held ``CKINVDCx5p33`` or ``ICGx2p67DC``. The ECO stage, run again
+  on the unchanged frozen database, swaps them to LVT with the rest, and
+  the grade is rebuilt from synthesis with them barred. Both layouts
+  change; the frozen layout does not (its DEF is release 1.1's).
+* The ECO check also refuses a copy of the ECO layout with one ``BUFx2``
+  made SLVT, which the old list accepted.
+* The grade's clock insertion delays in the integration notes are those of
+  its new clock tree (``clk`` 156, 118, 98 ps and ``hclk`` 86, 64, 51 ps at
+  SS, TT and FF).
+* The interface page, the specification and the integration notes state
+  ``out_valid`` in the first cycles of a core reset, the latency and flush
+  count for ``PHASES`` above 16, the release bound from the later of the
+  two resets, and the outcomes where requests meet around resets.
+
+Targets of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~
+
+From the sign-off runs of release 1.4 (``eco14`` and ``fast14``, equal in
+every figure to the release run ``rel14``) and of release 1.3 (``rel13``).
+No worst setup or hold path of the rows below passes a register-file pin
+or drives a net that reaches one (run record "Release 1.4 sign-off").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - ECO, 1.3 / 1.4
+     - 1.125 GHz grade, 1.3 / 1.4
+   * - Banned instances by the list of 106 drives
+     - 0
+     - 288 / **0**
+     - 48 / **0** at every stage
+   * - Setup WNS at SS, ``func``
+     - >= 0
+     - +12.5 / +14.2 ps
+     - +33.5 / +28.3 ps
+   * - Hold at SS and FF
+     - >= 0
+     - +38.3, +14.0 / +38.2, +13.7 ps
+     - +30.4, +9.6 / +31.1, +10.3 ps
+   * - Setup in scan shift at SS
+     - >= 0
+     - +587.1 / +587.1 ps
+     - +605.4 / +589.1 ps
+   * - Port register skew at SS; clock slew at TT
+     - within the sign-off's bars
+     - 10.9, 33.0 / 11.2, 33.0 ps
+     - 12.0, 41.6 / 6.9, 34.4 ps
+   * - Static IR drop, VDD and VSS
+     - 2% (grade 1%)
+     - 0.99%, 0.89% / 0.99%, 0.89% *(estimate)*
+     - 0.75%, 0.83% / 0.75%, 0.83% *(estimate)*
+   * - SLVT instances, share
+     - at most release 1.0's 4,764 (ECO); at most 28%
+     - 6,091, 12.5% / **5,786**, 11.8%: missed
+     - 3,821, 7.8% / 4,105, 8.4%
+   * - Cells; standard-cell power at TT
+     - reported
+     - 48,905, 32.6 mW / 48,840, 32.6 mW
+     - 48,917, 34.2 mW / 48,785, 34.0 mW
+   * - ECO changed share
+     - reported
+     - 19.9% / 19.4%
+     -
+   * - Standard cells at the floorplan; utilization
+     - at most 6,798 um2 (grade); 52 +/- 2%
+     - 6,480 um2, 52.0% (frozen floorplan, unchanged)
+     - 6,695, 53.4% / 6,684 um2, 53.3%
+   * - Abstract against release 1.0
+     - equal
+     - equal / equal
+     - equal / equal
+
+The frozen layout, on the installed kit, holds 3,229 instances of the 106
+drives (3,169 of the old 102, 57 ``BUFx2`` and 3 ``BUFx4f`` more); the
+kit update is not judged there.
+
+What a top level must reload
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The abstracts are unchanged. Reload the rest of ``build/handoff_eco`` and
+``build/handoff_fast`` (models, constraints, parasitics, netlist, GDS,
+manifest), and the grade's clock insertion delays. The frozen set is
+unchanged.
+
+Sign-off of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 is commit 97dbf52. ``make signoff SIGNOFF_FLAGS=--release`` on
+a clean clone of it, standing beside the specification's locked files (run
+``rel14``, 56 minutes), gave ``SIGNOFF PASS`` for ``pincer_cpr``,
+``pincer_cpr_eco`` and ``pincer_cpr_fast`` under the release bars, proved
+every compare point of every equivalence step, refused the clock tree
+step's bad input, ran every own script with its bad input refused (the ECO
+check's new one among them), and rebuilt the frozen DEF unchanged
+(89ad4bacb052) and the new ECO and grade DEFs as runs ``eco14`` and
+``fast14`` had (af8c199fccac, 27fe78879600). The run record "Release 1.4
+sign-off" gives the counts before and after and the report lines. The
+commits after 97dbf52 change documents only.
+
 Release 1.3
 -----------
 

@@ -94,7 +94,7 @@ Running it
    * - ``make eco-handoff``
      - writes GDS, abstract LEF, Liberty and SPEF at SS and FF, netlist and SDC per mode into ``build/handoff_eco``
    * - ``make eco-check``
-     - fails on a banned instance or a moved register file, prints the changed share, and shows that the frozen layout fails
+     - fails on a banned instance or a moved register file, prints the changed share, and shows that the frozen layout and a copy of the ECO layout with one ``BUFx2`` made SLVT fail
    * - ``signoff run signoff/pincer_cpr_eco.toml``
      - the whole sign-off of the ECO layout on the updated kit, with the limits of the frozen design
 
@@ -107,6 +107,9 @@ DEF. Standard cells may move in the ECO, so ``placement`` is not kept, and
 Results
 -------
 
+Release 1.4, sign-off run ``rel14`` (the frozen layout's figures are those
+of run ``full11``, whose DEF the run rebuilt unchanged).
+
 .. list-table::
    :header-rows: 1
 
@@ -114,29 +117,29 @@ Results
      - Frozen layout
      - ECO layout
    * - banned instances
-     - 3635
+     - 3229
      - 0
    * - logic cells
-     - 48751
-     - 51021
+     - 46772
+     - 48840
    * - cells added, removed
      -
-     - 2286, 16
+     - 2073, 5
    * - cells resized, swapped in threshold voltage
      -
-     - 1727, 5803
+     - 1935, 5077
    * - changed share of the frozen cells
      -
-     - 20.2%
+     - 19.4%
    * - SLVT share
      - 12.5%
-     - 9.3%
+     - 11.8%
    * - setup slack at SS, func (ps)
-     - 21.8
-     - 11.1
+     - 22.9
+     - 14.2
    * - hold slack at SS and FF, func (ps)
-     - 26.4, 8.4
-     - 34.0, 12.2
+     - 25.5, 9.8
+     - 38.2, 13.7
    * - static IR drop, worst rail
      - 0.99%
      - 0.99%
@@ -144,7 +147,7 @@ Results
      - ``SIGNOFF PASS``
      - ``SIGNOFF PASS`` (``pincer_cpr_eco``)
 
-Moved cells are listed apart (1113 in ``.eco.rpt``) and do not count toward
+Moved cells are listed apart (913 in ``.eco.rpt``) and do not count toward
 the share. A cell whose threshold voltage changed counts once, as swapped,
 and the share is the sum of added, removed, resized and swapped cells over
 the frozen cells.

@@ -45,3 +45,11 @@ rel13 ECO,release_1_3.rst,sign-off,12.5,0.0,14.0,0,0,6974.9,48905,same run; SIGN
 rel13 fast,release_1_3.rst,sign-off,33.5,0.0,9.6,0,0,7002,48917,same run; SIGNOFF PASS; DEF equal to run fast; release 1.0's views built from 17f5027 within the run
 ci13b,release_1_3.rst,CI,,,,,,,,".ci/run with an empty home on a clean clone of 4cb61b3: every check passed in 16 min, the clock tree netlist proven and the testbench at 0.888 ns included"
 ci20,release_1_3.rst,CI,,,,,,,,".ci/run with an empty home on a clean clone of 65ba750 (estimates marked in the targets tables, documents only): every check passed in 16.5 min"
+eco14a,release_1_4.rst,sign-off,14.2,0.0,13.7,0,0,6972.8,48840,"first sign-off of the ECO layout with the 106-drive ban list, without --record; SIGNOFF PASS"
+eco14,release_1_4.rst,sign-off,14.2,0.0,13.7,0,0,6972.8,48840,"signoff run --record of the ECO layout with the 106-drive ban list; SIGNOFF PASS; 0 banned instances (288 by the new list before); SLVT 5,786"
+fast14a,release_1_4.rst,sign-off,28.3,0.0,10.3,0,0,6971.0,48785,"grade rebuilt from synthesis with the 106-drive ban list, sign-off without --record; failed only the record check (wire length 229,743 against 239,199 on record)"
+fast14,release_1_4.rst,sign-off,28.3,0.0,10.3,0,0,6971.0,48785,"signoff run --record of the rebuilt grade; SIGNOFF PASS; 0 banned instances at every stage (48 before)"
+rel14a,release_1_4.rst,sign-off,,,,,,,,"make signoff with --release --record on a clean clone of 1f885d1: refused by the sign-off (no record in a release run); the grade's view check failed on the old insertion table"
+rel14 frozen,release_1_4.rst,sign-off,22.9,0.0,9.8,0,0,6771.1,46772,make signoff SIGNOFF_FLAGS=--release on a clean clone of 97dbf52 beside the locked files; SIGNOFF PASS; DEF equal to full11; equivalence chain proven
+rel14 ECO,release_1_4.rst,sign-off,14.2,0.0,13.7,0,0,6972.8,48840,same run; SIGNOFF PASS; DEF af8c199fccac equal to eco14; routed to ECO netlist proven; ECO check refused a BUFx2 made SLVT
+rel14 fast,release_1_4.rst,sign-off,28.3,0.0,10.3,0,0,6971.0,48785,same run; SIGNOFF PASS; DEF 27fe78879600 equal to fast14; abstract equal to release 1.0's

@@ -21,35 +21,35 @@ keep-out at the southeast corner, pins on their edges.
 Three layouts are handed off: the 1.0625 GHz layout on the updated kit (the
 ECO, which chip integration instantiates), its frozen reference on the
 installed kit, and the 1.125 GHz grade, built on the updated kit from
-synthesis. Sign-off figures come from runs `eco11`, `full11` and `fast`;
-the release runs `rel12` and `rel13` rebuilt all three layouts byte for
-byte and gave the same figures. The equivalence chain is from runs
-`equiv13` and `rel13`. A figure marked *(estimate)* rests on the register
-file's typical-only view; the setup, hold, shift, port budget, skew and
-slew rows were read in run `rel13`'s sign-off reports for all three
-layouts, where no worst path passes a register-file pin and the worst
-skew and slew pins are registers, so they stand unmarked (run record
-"Release 1.3 sign-off", section "Figures on the register file's view").
+synthesis. Sign-off figures come from runs `eco14`, `full11` and
+`fast14`; the release run `rel14` rebuilt all three layouts byte for byte
+and gave the same figures, and its equivalence chain proved every step.
+A figure marked *(estimate)* rests on the register file's typical-only
+view; the setup, hold, shift, port budget, skew and slew rows were read in
+run `rel14`'s sign-off reports for all three layouts, where no worst path
+passes a register-file pin and the worst skew and slew pins are
+registers, so they stand unmarked (run record "Release 1.4 sign-off",
+section "Figures on the register file's view").
 
-| Target (specification) | ECO, 1.0625 GHz (`eco11`) | Frozen, 1.0625 GHz (`full11`) | Grade, 1.125 GHz (`fast`) |
+| Target (specification) | ECO, 1.0625 GHz (`eco14`) | Frozen, 1.0625 GHz (`full11`) | Grade, 1.125 GHz (`fast14`) |
 |---|---|---|---|
-| Setup slack at SS, OCV, `func`: >= 0 | +12.5 ps | +22.9 ps | +33.5 ps |
-| Hold slack at SS and FF: >= 0 | +38.3, +14.0 ps | +25.5, +9.8 ps | +30.4, +9.6 ps |
-| Setup slack in scan shift at SS: >= 0 | +587.1 ps | +593.5 ps | +605.4 ps |
+| Setup slack at SS, OCV, `func`: >= 0 | +14.2 ps | +22.9 ps | +28.3 ps |
+| Hold slack at SS and FF: >= 0 | +38.2, +13.7 ps | +25.5, +9.8 ps | +31.1, +10.3 ps |
+| Setup slack in scan shift at SS: >= 0 | +587.1 ps | +593.5 ps | +589.1 ps |
 | Port budgets (376 ps in, 424 ps out, AHB 1.25 ns) | met | met | met |
-| Port register skew at SS; clock slew at TT: within the sign-off's bars | 10.9 ps; 33.0 ps | 11.3 ps; 32.3 ps | 12.0 ps; 41.6 ps |
+| Port register skew at SS; clock slew at TT: within the sign-off's bars | 11.2 ps; 33.0 ps | 11.3 ps; 32.3 ps | 6.9 ps; 34.4 ps |
 | Static IR drop per rail: at most 2% (grade: 1%) | 0.99% VDD, 0.89% VSS *(estimate, upper bound)* | 0.99%, 0.89% *(estimate, upper bound)* | 0.75%, 0.83% *(estimate, upper bound)* |
 | Die area: at most 17,920 um2 | 17,917 um2 | 17,917 um2 | 17,917 um2 |
-| Utilization at the floorplan: 52 +/- 2% | 52.0% | 52.0% | 53.4% |
+| Utilization at the floorplan: 52 +/- 2% | 52.0% | 52.0% | 53.3% |
 | Abstract: equal to release 1.0's | equal | equal | equal |
-| SLVT share: at most 28% | 12.5% | 12.5% | 7.8% |
-| Banned cells of the updated kit: none | 0 | not judged (installed kit) | 0 at every stage |
+| SLVT share: at most 28% | 11.8% | 12.5% | 8.4% |
+| Banned cells of the updated kit (106 drives: every SLVT flip-flop and each SLVT cell's smallest drive): none | 0 | 3,229, not judged (installed kit) | 0 at every stage |
 | DRC, LVS, routing: clean | clean | clean | clean |
 | Equivalence: every netlist proven equal to the one before it, from the RTL | all points proven | all points proven | all points proven |
 | Throughput: 4 symbols a cycle | 4.0 | 4.0 | 4.0 |
 | Loop latency: at most 40 cycles | 34 | 34 | 34 |
 | Reset release to first block: at most 24 cycles | 18 | 18 | 19 |
-| Cells (about 52,000); standard-cell power at TT | 48,905; 32.6 mW | 46,772; 31.4 mW | 48,917; 34.2 mW |
+| Cells (about 52,000); standard-cell power at TT | 48,840; 32.6 mW | 46,772; 31.4 mW | 48,785; 34.0 mW |
 | Hand-off view check | pass | pass | pass |
 
 DRC runs on the windows that the sign-off samples, not on the whole die.
@@ -91,13 +91,15 @@ to `make signoff`.
 
 ## Status
 
-Release 1.3 (commit f20ef77) is signed off under the release bars on a
-clean clone beside the specification's locked files (run `rel13`, see the
-run record "Release 1.3 sign-off"): `SIGNOFF PASS` for `pincer_cpr`,
+Release 1.4 (commit 97dbf52) is signed off under the release bars on a
+clean clone beside the specification's locked files (run `rel14`, see the
+run record "Release 1.4 sign-off"): `SIGNOFF PASS` for `pincer_cpr`,
 `pincer_cpr_eco` and `pincer_cpr_fast`, every equivalence step proven,
-every own script passing with its bad input refused, and the three final
-DEFs unchanged since release 1.2 (89ad4bacb052, 18375a2ad8dd,
-b5d258278c9e). The figures above come from that commit's layouts.
+every own script passing with its bad input refused. It bans the smallest
+drive of every SLVT cell (106 drives, 102 before), which took 288 banned
+instances out of the ECO layout and 48 out of the grade; both layouts
+changed (DEFs af8c199fccac and 27fe78879600), the frozen one did not
+(89ad4bacb052). The figures above come from that commit's layouts.
 The RTL is frozen at commit 0060539, the outline at 151.85 x 117.99 um.
 
 Closed: specification, reference model, RTL, testbench (all mutants
@@ -106,8 +108,8 @@ ECO, the 1.125 GHz grade, the hand-off views and the equivalence chain.
 
 Open, each for the reason given:
 
-- The ECO layout holds 6,091 SLVT cells, over release 1.0's 4,764, because
-  the unchanged ECO recipe's setup repair puts more cells back in SLVT
+- The ECO layout holds 5,786 SLVT cells, over release 1.0's 4,764, because
+  the ECO recipe's setup repair puts more cells back in SLVT
   (`tb/pending`, `slvt_count_eco`).
 - DRC runs on the sign-off's sampled windows (39 of 192 per draw); five
   draws on the ECO layout reached about half of the die.
