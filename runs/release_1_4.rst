@@ -259,6 +259,12 @@ Still open
 - No earlier ECO script or metal change became unneeded: the ECO stage
   and its recipe are unchanged, and only its banned list grew.
 
+CI
+--
+
+``.ci/run`` with an empty home passed on a clean clone of ad5d417, the
+records of this release, in 7.5 minutes (run ``ci21``).
+
 Pictures
 --------
 

@@ -68,7 +68,7 @@ from the committed files.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, about 16 minutes (run `ci13b` on a clean clone of 4cb61b3): the sign-off's function checks, the flow through the clock tree with the floorplan and chain checks, equivalence from the RTL to the clock tree netlist (the last that CI writes), the early sign-off run, the own checks, and the grade's synthesis and placement on the updated kit and the testbench at its period; each own check also refuses a bad input |
+| `make ci` | the test command, 8 to 16 minutes (runs `ci21` on a clean clone of ad5d417 and `ci13b` of 4cb61b3): the sign-off's function checks, the flow through the clock tree with the floorplan and chain checks, equivalence from the RTL to the clock tree netlist (the last that CI writes), the early sign-off run, the own checks, and the grade's synthesis and placement on the updated kit and the testbench at its period; each own check also refuses a bad input |
 | `make` | the three layouts to GDS with pictures and hand-off views (`build/handoff`, `build/handoff_eco`, `build/handoff_fast`) |
 | `make signoff` | everything from a clean checkout, then the three whole sign-off runs, the equivalence chains, the own scripts, the view check, the register file clock window and the abstract comparison, each with its bad input; `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make equiv-chain`, `make fast-equiv` | the equivalence chain of the 1.0625 GHz layouts and of the grade |
