@@ -399,7 +399,7 @@ Release 1.4
 -----------
 
 Row K1 comes from holding the kit-update script against the
-requirement's ban, rows D9 to D11 from holding the interface page and the
+requirement's ban, rows D9 to D12 from holding the interface page and the
 specification against the design's behaviour at its ports.
 
 .. list-table::
@@ -431,3 +431,8 @@ specification against the design's behaviour at its ports.
      - minor
      - each stated in its table row or sentence
      - the documents themselves
+   * - D12
+     - three sentences added for rows D10 and D11 were false: a block before the loop's first word is mixed with the ``F`` of block ``b+3``'s accept cycle (the ``f_init`` of the cycle before), not the ``f_init`` held at that accept; ``cfg_busy`` can read 0 for one ``hclk`` cycle after ``core_ready`` falls; with ``hresetn`` rising last the transfer waits for the core's release too, not 1 ``hclk`` and 4 ``clk`` cycles
+     - minor
+     - the specification's Loop filter and Resets and the interface's STATUS row state the behaviour (``cfg_busy`` 1 from 4 ``hclk`` cycles after ``rst_n`` falls)
+     - the documents themselves; no test holds these cases

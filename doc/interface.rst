@@ -170,7 +170,8 @@ as zero and are ignored on write.
      - 0 ``core_ready``: the core is out of its internal reset;
        1 ``cfg_busy``: a configuration transfer is running or pending; reads
        1 from the data phase of a configuration or ``SLIP_CLEAR`` write, and
-       while ``core_ready`` is 0
+       from 4 ``hclk`` cycles after ``rst_n`` falls until ``core_ready``
+       reads 1
    * - 0x020
      - ``INFO``
      - RO

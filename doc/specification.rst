@@ -217,9 +217,10 @@ and a rising word for positive gains. The reset gains (``Kp = 1024``,
 needs about 15,000 blocks to come within 500 units. With ``Ki = 512`` it
 settles within 300 blocks, which is what the pull-in tests use.
 
-Before the first word arrives from the loop filter, ``F`` follows the
-captured ``f_init``. Until then block ``b`` is mixed with the ``f_init``
-that the core holds when block ``b+3`` is accepted.
+Before the first word arrives, ``F`` loads the core's ``f_init`` at every
+``clk`` edge up to the one that ends the cycle in which block 31 (32 for
+``PHASES`` above 16) is accepted, and block ``b`` is mixed with the ``F`` of
+the cycle in which block ``b+3`` is accepted.
 
 Derotation
 ~~~~~~~~~~
@@ -625,9 +626,10 @@ cycles through the synchronizer, 3 ``hclk`` cycles for the hclk side to see
 it, 1 ``hclk`` cycle to load the shadow, 3 ``clk`` cycles through the
 request synchronizer and 1 to capture: 7 ``clk`` and 4 ``hclk`` cycles, 16.6
 ns, which is 18 ``clk`` cycles. When ``hresetn`` rises later, the
-hclk side starts the transfer in its first cycle after the rise, which
-leaves 1 ``hclk`` and 4 ``clk`` cycles. The specification's bound is 24
-``clk`` cycles from the later of the two rises, with ``hclk`` at 400 MHz. A block present in the first cycle after
+hclk side starts the transfer in its first cycle after the rise or once it
+sees the core's reset released, whichever is later, so the count holds from
+the later of the two rises. The specification's bound is 24 ``clk`` cycles
+from the later of the two rises, with ``hclk`` at 400 MHz. A block present in the first cycle after
 the internal reset ends is accepted and is block 0.
 
 Configuration and status crossings
