@@ -54,3 +54,4 @@ rel14 frozen,release_1_4.rst,sign-off,22.9,0.0,9.8,0,0,6771.1,46772,make signoff
 rel14 ECO,release_1_4.rst,sign-off,14.2,0.0,13.7,0,0,6972.8,48840,same run; SIGNOFF PASS; DEF af8c199fccac equal to eco14; routed to ECO netlist proven; ECO check refused a BUFx2 made SLVT
 rel14 fast,release_1_4.rst,sign-off,28.3,0.0,10.3,0,0,6971.0,48785,same run; SIGNOFF PASS; DEF 27fe78879600 equal to fast14; abstract equal to release 1.0's
 ci21,release_1_4.rst,CI,,,,,,,,".ci/run with an empty home on a clean clone of ad5d417 (release 1.4 records): every check passed in 7.5 min, the grade's synthesis and placement on the 106-drive list included"
+ci22,release_1_4.rst,CI,,,,,,,,".ci/run with an empty home on a clean clone of 2f8f3c0 (documents: three release 1.4 sentences corrected): every check passed in 6.8 min"
